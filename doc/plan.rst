@@ -1,0 +1,496 @@
+.. ============================================================================
+.. plan.rst : jauja_bc engine specification
+.. ============================================================================
+
+=======================================
+jauja_bc base-call engine specification
+=======================================
+
+1. Description
+==============
+
+jauja_bc is one neural base-call engine of the sequencing analysis chip.
+It receives 3x3 four-dye pixel patches for a batch of 32 clusters every
+sequencing cycle, keeps the last seven cycles in SRAM, and runs a small
+convolutional network over a five-cycle window for every valid cluster.
+Each valid cluster gives one call: the base and a 6-bit Phred quality.
+The chip holds sixteen engines, one per imaging lane group. The engine is
+hardened flat on ASAP7 as the level ``jauja_bc``.
+
+The main figures are given in the following table.
+
+.. table:: Main figures
+
+   ==============================  ==========================================
+   Figure                          Value
+   ==============================  ==========================================
+   Core clock (``core_clk``)       938 ps (1.066 GHz) at SS, 0.63 V, 100 C
+   Register clock (``cfg_clk``)    5 ns, asynchronous to the core clock
+   Scan shift clock                10 ns on both clock ports
+   MAC array                       4 rows x 8 lanes, INT8 x INT8, INT32 sums
+   MACs per call                   1,392
+   Throughput                      one call per cluster every 48 core clocks
+   Batch budget                    1,536 core clocks per 32 calls
+   SRAM macros                     2 x fakeram_256x128, 4 x fakeram_256x64
+   Planned size                    about 50,000 placed cells
+   ==============================  ==========================================
+
+The ports, the frame and call formats, the register map and every case in
+which requests meet on one resource are given in doc/interface.rst. This
+document derives the sizes, the arithmetic, the schedule and the physical
+plan.
+
+2. Network
+==========
+
+2.1 Layers
+----------
+
+The network of every call reads the window of cycles t-2 to t+2, called
+positions 0 to 4. Each position holds four dye channels of 3x3 signed INT8
+pixels (pixel k = 3*row + column). The layers are given in the following
+table.
+
+.. table:: Network layers
+
+   ========  =====================================  ==========  =========  =========
+   Layer     Function                               Inputs per  Outputs    MACs per
+                                                    output      per call   call
+   ========  =====================================  ==========  =========  =========
+   Spatial   per position and channel, four 3x3     9           80         720
+             filters (valid convolution)
+   Temporal  all 80 spatial features                80          8          640
+   Output    all 8 temporal features                8           4 logits   32
+   ========  =====================================  ==========  =========  =========
+
+Spatial weights depend on the window position, because the network is
+trained per position. Every new cycle therefore moves every cycle of the
+window to another position, and the whole window is computed again.
+
+Spatial tile i = 4*pos + ch (0 to 19) holds filters r = 0 to 3 of channel
+ch at position pos. Its outputs are the features f = 4*i + r. Temporal
+outputs are o = 0 to 7 and output logits are r = 0 to 3, with the channel
+order A, C, G, T.
+
+2.2 Accumulation and requantization
+-----------------------------------
+
+Every output starts from its bias and adds signed 8x8 products into a
+32-bit accumulator. The sum wraps modulo 2^32 at every addition.
+
+Every output is then requantized as follows.
+
+* y = acc * M, with acc signed 32 bits and M unsigned 16 bits, is exact in
+  48 bits.
+* q = round_half_even(y / 2^S). With fl = y >> S (arithmetic) and
+  rem = y - fl*2^S, q is fl + 1 when rem > 2^(S-1), or when rem equals
+  2^(S-1) and fl is odd, and fl otherwise. S = 0 gives q = y.
+* The result is clamp(q, low, 127), with low = 0 when RELU is set and -128
+  otherwise.
+
+The spatial and temporal layers are loaded with RELU set, and the output
+layer without. The hardware obeys the RELU bit of each parameter word.
+
+The widths are given in the following table.
+
+.. table:: Datapath widths
+
+   ==========================  ===========  =====================================
+   Quantity                    Width        Range or format
+   ==========================  ===========  =====================================
+   Pixel, weight               8            signed INT8
+   Spatial, temporal feature   8            0 to 127 (after ReLU)
+   Logit                       8            -128 to 127, LSB 1/16
+   Product                     16           signed
+   Accumulator, bias           32           signed, wraps
+   Multiplier M                16           unsigned
+   Shift S                     6            0 to 63
+   Scaled value y              48           signed
+   ==========================  ===========  =====================================
+
+With INT8 operands, 80 products and a bias within +-2^30, the temporal sum
+cannot wrap. The wrap rule exists so that the model and the hardware agree
+on any parameter set.
+
+2.3 Softmax exponential
+-----------------------
+
+The softmax subtracts the largest logit m from each logit. With the logit
+LSB at 1/16, d = m - logit (0 to 255) is the distance in units of 1/16.
+The exponential e^-(d/16) uses the eight-segment uniform piecewise-linear
+approximation of An Artificial Neural Network Processor with a Custom
+Instruction Set Architecture for Embedded Applications, section III, with
+coefficients in the signed Q1.7 format of that paper. Segment k covers
+d = 16k to 16k+15. Its slope a and intercept b are the chord through
+e^-k and e^-(k+1), each rounded to the nearest 1/128. The intercept of
+segment 0 is 1.0, which Q1.7 cannot hold, and is saturated at 127/128.
+
+The term of each channel, in units of 1/2048, is
+term = max(0, 16*b[k] + a[k]*d) for d < 128 and 0 for d >= 128. The
+coefficients are given in the following table.
+
+.. table:: Exponential segments (Q1.7, units of 1/128)
+
+   ========  ======  ======  ======  ======  ======  ======  ======  ======
+   Segment   0       1       2       3       4       5       6       7
+   ========  ======  ======  ======  ======  ======  ======  ======  ======
+   d         0-15    16-31   32-47   48-63   64-79   80-95   96-111  112-127
+   a         -81     -30     -11     -4      -1      -1      0       0
+   b         127     77      39      18      8       4       2       1
+   ========  ======  ======  ======  ======  ======  ======  ======  ======
+
+The winner's term is always 16 * 127 = 2032. Note that segment 5 gives
+16*4 - d < 0 for every d in it, so its terms are clamped to 0, while
+segments 6 and 7 give 32 and 16. The approximation is therefore not
+monotonic above d = 80. This is a property of the rounded coefficients and
+is kept, because it only affects channels whose probability is below 0.3%.
+
+2.4 Normalization and quality
+-----------------------------
+
+The winner is the channel of the largest logit, the lowest channel on a
+tie. S is the sum of the four terms (2032 to 8128, 13 bits) and
+L = S - 2032 is the sum of the other terms. A tied channel's term counts
+in L.
+
+The reciprocal of S is seeded from a 49-entry table and refined by one
+Newton-Raphson step:
+
+* i = S >> 7 (15 to 63) and R0 = floor(2^24 / (128*i + 64)), 14 bits.
+* E = S * R0 (26 bits) and D = 2^25 - E.
+* R1 = (R0 * D) >> 24, about 2^24 / S.
+
+The error probability 1 - p, in units of 2^-16, is e = (L * R1) >> 8. The
+quality is the largest q in 1 to 63 with e <= thr[q], where
+thr[q] = floor(65536 * 10^(-q/10)), or 0 when no q qualifies. This equals
+min(63, floor(-10 log10(1 - p))) up to the rounding of e. A cluster whose
+other terms are all zero has e = 0 and quality 63.
+
+The smallest nonzero L is 16 (one term of segment 7), which gives
+e = 512 and quality 21. Qualities 22 to 62 therefore cannot occur. The
+qualities that the method can reach, enumerated by the model over every
+combination of terms, are listed in model/README.rst.
+
+2.5 Call word
+-------------
+
+The call word holds the base (winner channel), the quality, the cluster
+index and the cycle index. Its layout is given in doc/interface.rst,
+section 3.
+
+3. Units and pipeline
+=====================
+
+3.1 Units
+---------
+
+The units are given in the following table. Every unit is one module in
+rtl/, named jbc_<unit>.
+
+.. table:: Units
+
+   ========================  ====================================================
+   Unit                      Function
+   ========================  ====================================================
+   jbc_patch_ingress         stream input register, header parse, beat pairing,
+                             framing and run checks
+   jbc_history_store         two 256x128 history banks, fixed read/write slots
+   jbc_window_sequencer      slot ring with cycle tags, window addresses, lane
+                             group and phase schedule, run flush
+   jbc_weight_fetch          weight and parameter reads, per-row weight and
+                             bias delivery with the row skew, window writes
+   jbc_mac_array             4 rows of 8 jbc_mac_cell
+   jbc_mac_cell              registered 8x8 product, single-cycle INT32 loop
+   jbc_requantizer           one per row, one result per clock
+   jbc_feature_store         two 256x64 ping-pong banks, word collectors
+   jbc_softmax               max, exponential, sum, reciprocal, quality
+   jbc_call_egress           16-entry call FIFO and the valid/ready port
+   jbc_register_port         cfg-domain handshake and the crossing
+   jbc_config_registers      register map and memory windows
+   jbc_sram_256x128,         wrappers for the SRAM macros
+   jbc_sram_256x64
+   jbc_clock_gate            wrapper for the integrated clock-gate cell
+   jbc_sync, jbc_reset_sync  synchronizers
+   ========================  ====================================================
+
+3.2 MAC array
+-------------
+
+The array is output-stationary. Rows are output channels and lanes are
+clusters. An activation byte per lane enters row 0 and moves one row per
+clock. Each row's weight is broadcast to its eight lanes from a register of
+that row, so that an invalid lane can stop without starving the others.
+Each MAC registers its 8x8 product and adds it into its INT32 accumulator in
+a single-cycle loop. At the end of a tile the accumulator is copied to a
+result register, and the next tile starts with the bias on the following
+clock.
+
+Each row's requantizer reads the result registers of that row through an
+8-to-1 multiplexer, valid lanes only, one lane a clock. Results never move
+through another lane's registers.
+
+3.3 Schedule
+------------
+
+A lane group (8 clusters) is computed in three phases. Each tile keeps all
+four rows busy, one input per clock, as given in the following table.
+
+.. table:: Tiles of one lane group
+
+   ==========  =======  ==============  =======  =================================
+   Phase       Tiles    Clocks a tile   Clocks   Feature traffic
+   ==========  =======  ==============  =======  =================================
+   Spatial     20       9               180      4 words written per 9 clocks
+   Temporal    2        80              160      1 word read per clock
+   Output      1        8               8        1 word read per clock
+   Total                                348
+   ==========  =======  ==============  =======  =================================
+
+A batch of four groups therefore takes 4 x 348 = 1,392 clocks against the
+1,536 that one call per 48 clocks allows. The groups run in the order
+S0 S1 T0 O0 S2 T1 O1 S3 T2 O2 S0' T3 O3, where S, T and O are the spatial,
+temporal and output phases and S0' is group 0 of the next cycle. A temporal
+phase reads one feature bank while the other bank receives the drain of the
+spatial phase before it. A temporal phase starts only once the drain into
+the bank that it reads is complete, which matters when a skipped group
+removes the spatial phase in between. Each output tile waits for the
+temporal drain (about 20 clocks), so a batch takes about 1,470 clocks.
+
+A lane group with no valid cluster in the called cycle is skipped. S0' is
+computed only when the next cycle is ready and ENABLE is set. When ENABLE
+is cleared, the batch in progress finishes, precomputed work for the next
+cycle is discarded, and the next cycle starts afresh once ENABLE is set
+again, so that it uses the weights then in memory.
+
+3.4 Window and runs
+-------------------
+
+The history holds seven slots. Each slot is tagged with the 16-bit cycle
+index of the accepted frame that it holds. The window of cycle t selects
+its five positions by cycle index, and a position whose cycle is before
+the run's START, after its last cycle or missing reads as zero. The
+operands are forced to zero at the row-0 input, so that no stale slot
+content enters the array. Seven slots hold the five of the window and let
+the stream run two cycles ahead.
+
+A cycle t is computed once cycle t+2 has arrived, or once the run is
+closed. A missing cycle (skipped by the cycle index or dropped for its
+framing) produces no calls. Every accepted frame is stored whole, whatever
+its own valid mask, because only the called cycle's mask selects lanes.
+
+3.5 Backpressure
+----------------
+
+Backpressure on ``call_ready`` fills the call FIFO. An output tile starts
+only when the FIFO has room for all its valid lanes, counting the calls
+still in the softmax. The sequencer then stops at a group boundary, the
+history fills, and ``patch_tready`` falls.
+
+4. Memories
+===========
+
+4.1 Macros
+----------
+
+The six macros are the kit's fakeram models, which have typical timing
+only. Timing through them carries a 10% derate, and their figures are
+estimates. Read data of a fakeram is undefined when ``ce_in`` was low on
+the last edge, so every read word is captured once, in the cycle after the
+read. The macros are given in the following table.
+
+.. table:: Memories
+
+   ===============  ===============  ===========================  ===============================
+   Instance         Macro            Contents                     Use
+   ===============  ===============  ===========================  ===============================
+   history bank 0   fakeram_256x128  lane groups 0 and 1          1 read per 2 clocks (spatial),
+   history bank 1   fakeram_256x128  lane groups 2 and 3          1 write per 2 beats
+   weight bank      fakeram_256x64   1,392 weight bytes           1 read per 2 clocks
+                                     (174 words)
+   parameter bank   fakeram_256x64   92 parameter words           4 reads per tile
+   feature bank 0   fakeram_256x64   80 spatial and 8 temporal    1 read per clock (temporal),
+   feature bank 1   fakeram_256x64   words per lane group         4 writes per 9 clocks (spatial)
+   ===============  ===============  ===========================  ===============================
+
+4.2 History address map
+-----------------------
+
+A history word holds two consecutive pixels of one lane group, 8 bytes
+each. Slot s (0 to 6), lane group g and pixel p (0 to 35) are at address
+36*s + 18*(g mod 2) + p/2 in bank g/2, so 252 of 256 words are used. The
+low 64 bits hold the even pixel. Reads take the even clocks and writes the
+odd clocks, so the stream and the window never meet on a bank port.
+
+4.3 Weight and parameter maps
+-----------------------------
+
+The weight bank holds the weight bytes in schedule order, byte n in word
+n/8 at bits 8*(n mod 8)+7 to 8*(n mod 8). For every tile in schedule order
+(spatial tiles 0 to 19 with steps 0 to 8, temporal tiles 0 and 1 with steps
+0 to 79, the output tile with steps 0 to 7), and for every step, the four
+bytes of rows 0 to 3 follow each other. Spatial weights take bytes 0 to
+719, temporal 720 to 1,359 and output 1,360 to 1,391.
+
+The parameter bank holds one word per output: 0 to 79 for the spatial
+features, 80 to 87 for the temporal features and 88 to 91 for the logits.
+The word layout is given in doc/interface.rst, section 5.
+
+4.4 Feature map
+---------------
+
+A feature word holds one feature for the eight lanes of a group, one byte a
+lane. Words 0 to 79 hold the spatial features and words 80 to 87 the
+temporal features. Temporal results go to the bank that the temporal phase
+does not read.
+
+5. Clocks and resets
+====================
+
+5.1 Clocks
+----------
+
+The core clock is the DFI clock of the LPDDR5X-8533 channel that stages
+the patch data, so the patch stream needs no crossing. The register port
+runs on ``cfg_clk``, asynchronous to the core. The clocks are given in the
+following table.
+
+.. table:: Clocks
+
+   ==========  ======  =========  ===========  ======================================
+   Clock       Mode    Period     Uncertainty  Domain
+   ==========  ======  =========  ===========  ======================================
+   core_clk    func    938 ps     28 / 8 ps    datapath, memories, core registers
+   cfg_clk     func    5 ns       28 / 8 ps    register-port handshake
+   both        shift   10 ns      28 / 8 ps    scan shift
+   ==========  ======  =========  ===========  ======================================
+
+The request crosses into the core on a two-flop synchronizer. The command
+registers on the cfg side are stable while the request is high, so the core
+samples them under the synchronized request, and the acknowledge crosses
+back the same way. Only register-to-register paths cross, each bounded at
+938 ps.
+
+5.2 Resets
+----------
+
+``core_rst_n`` and ``cfg_rst_n`` each reach only a reset synchronizer,
+which asserts asynchronously and releases synchronously. Its output then
+passes two plain flops, and every synchronous reset and clock-gate enable
+of the domain is driven from the second. Both edges of the reset are
+therefore synchronous to the domain's clock, and no flop sees the reset one
+clock before another. A reset acts two to three clocks after the pin
+falls. Every other flop has a synchronous reset or none, so each maps to a
+scan flop.
+
+What each reset alone does is given in doc/interface.rst, section 6.
+
+6. Test and clock gating
+========================
+
+6.1 Scan
+--------
+
+Every flop except the reset synchronizers is a scan flop (SDFH, with a QN
+output and no asynchronous reset). The scan flops are swapped in and
+stitched by the project's own scripts after placement, by location. Chains
+never mix the clock domains, never end on a synchronizer's first stage and
+hold at most 500 flops each. The ``func`` mode holds ``scan_en`` at 0. The
+``shift`` mode leaves it free, so that shift paths through the clock gates
+are timed. Every clock gate has its test enable on ``scan_en``.
+
+6.2 Clock gating
+----------------
+
+Gating has two levels. Each unit has a gate near the root. Fine gates
+serve each row, each lane and each register group. The enable of a MAC is
+lane valid AND row active AND accumulate, decoded one clock ahead in
+registers replicated per row, so that it reaches its gate within one clock
+together with the gate's setup time. Invalid lanes also hold their operands
+at zero. Requantizer stages, feature collector bytes and call registers
+are enabled by the valid bit of the lane they carry. Each domain's
+synchronized reset is ORed into every gate's enable, so that synchronous
+resets reach gated registers. At least 92% of the flops sit behind a gate.
+
+6.3 Power budget
+----------------
+
+At quarter load only lane-sliced logic saves power. For the quarter-load
+power to be at most 40% of full load, lane-sliced logic must take at least
+80% of full-load standard-cell power. The budget per unit, as a share of
+full-load standard-cell power, is given in the following table. These are
+planning shares, to be compared with the power reports of the final
+netlist.
+
+.. table:: Power budget at full load
+
+   ========================  ==========  ==============
+   Unit                      Share       Lane-sliced
+   ========================  ==========  ==============
+   MAC array                 60%         yes
+   Requantizers              8%          yes
+   Feature store collectors  6%          yes
+   Softmax and call egress   6%          yes (per call)
+   Weight fetch              6%          no
+   History store, ingress    6%          no
+   Sequencer, registers      4%          no
+   Clock tree root           4%          no
+   ========================  ==========  ==============
+
+The lane-sliced share is 80%, which gives 0.25 x 80% + 20% = 40% at
+quarter load. At idle the unit gates close and only the clock root and the
+ingress stay active, which is within the 15% limit.
+
+7. Floorplan and power grid
+===========================
+
+7.1 Outline
+-----------
+
+The die is a 1.4:1 rectangle with its long side west to east. The core is
+sized so that the standard cells of the first synthesis plus the macros
+fill 52% of it, and its height is a whole number of 0.27 um rows. The
+macros take 5,618 um2 by their LEF (2 x 16.72 x 84.0 plus
+4 x 16.72 x 42.0). The utilization starts at 52% because a third of the
+M7 tracks is reserved for top-level buses, which leaves the block short of
+upper-layer tracks.
+
+7.2 Placement
+-------------
+
+Data flows west to east. The history pair sits in the north-west corner,
+so that its read path reaches row 0 of the array within five clocks. The
+array follows, rows 0 to 3 from west to east, with the requantizers along
+its south side. The feature pair sits south of row 0, and the weight and
+parameter pair south of the array centre. The softmax, the call FIFO and
+the register logic sit in the east. Each macro stands upright, because its
+M4 pins lie on one vertical edge. Each pair faces a shared channel of about
+14 um that holds the capture and write registers, and every macro is flush
+with a core edge. The pins follow the edges given in doc/interface.rst.
+
+7.3 Routing layers
+------------------
+
+Signals use M2 to M7. Three vertical M7 blockage bands, each a ninth of the
+core width, keep a third of the M7 tracks free for top-level buses. M8 and
+M9 carry only power.
+
+7.4 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps, with
+the block's supply pins on M9. M6 and M8 are both horizontal, so they are
+joined through M7 by via stacks where M8 straps lie over M6 straps, and
+every M7 shape of the grid stays outside the reserved bands. The static
+drop limit is 3% per rail, with each 256x64 SRAM taken at 3 mW and each
+256x128 SRAM at 5 mW.
+
+8. Verification
+===============
+
+The reference model (model/jbc_model.py) is bit-exact at the ports. It
+generates the weights, parameters, frames and expected calls of every test
+case in tests/cases/. The self-checking testbench (tb/jauja_bc_tb.sv) is
+written from this specification and doc/interface.rst, and compares every
+call with the model's. Its runs are listed in doc/design_review.rst
+against the cases they cover. The sustained workload run prints the mean
+core clocks per 32 calls in steady state, which must not exceed 1,536.
