@@ -139,11 +139,13 @@ coefficients are given in the following table.
    b         127     77      39      18      8       4       2       1
    ========  ======  ======  ======  ======  ======  ======  ======  ======
 
-The winner's term is always 16 * 127 = 2032. Note that segment 5 gives
-16*4 - d < 0 for every d in it, so its terms are clamped to 0, while
-segments 6 and 7 give 32 and 16. The approximation is therefore not
-monotonic above d = 80. This is a property of the rounded coefficients and
-is kept, because it only affects channels whose probability is below 0.3%.
+The winner's term is always 16 * 127 = 2032. The rounded coefficients make
+the approximation non-monotonic in two places. At the step from segment 3
+to segment 4 the term rises from 36 (d = 63) to 64 (d = 64). Segment 5
+gives 16*4 - d < 0 for every d in it, so its terms are clamped to 0, while
+segments 6 and 7 give 32 and 16. Both are properties of the method with
+Q1.7 coefficients and are kept, because they only move channels whose
+probability is below 2%.
 
 2.4 Normalization and quality
 -----------------------------
@@ -167,9 +169,12 @@ min(63, floor(-10 log10(1 - p))) up to the rounding of e. A cluster whose
 other terms are all zero has e = 0 and quality 63.
 
 The smallest nonzero L is 16 (one term of segment 7), which gives
-e = 512 and quality 21. Qualities 22 to 62 therefore cannot occur. The
-qualities that the method can reach, enumerated by the model over every
-combination of terms, are listed in model/README.rst.
+e = 512 and quality 21. Qualities 22 to 62 therefore cannot occur. No
+combination of terms gives an L between 16 and 32, so qualities 19 and 20
+cannot occur either, and four tied logits give e = 49,149, just below the
+threshold of quality 1, so quality 0 cannot occur. The reachable qualities
+are 1 to 18, 21 and 63, as enumerated by model/reachable_qualities.py over
+every combination of terms.
 
 2.5 Call word
 -------------
