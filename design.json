@@ -1,6 +1,7 @@
 {
   "top": "jauja_bc",
   "files": [
+    "rtl/jbc_pkg.sv",
     "rtl/jbc_sync.sv",
     "rtl/jbc_reset_sync.sv",
     "rtl/jbc_clock_gate.sv",
@@ -22,18 +23,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.938, "target_ns": 0.938},
-    {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "jauja_bc_tb",
-    "files": ["tb/jauja_bc_tb.sv"],
+    "files": [
+      "tb/jauja_bc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -51,12 +72,25 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/jbc_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/jauja_bc_func.sdc"]
+    "sdc": [
+      "constraints/jauja_bc_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_batch_clocks", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["An Artificial Neural Network Processor with a Custom Instruction Set Architecture for Embedded Applications"]}
+  "goal": {
+    "figure": "bench_batch_clocks",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "An Artificial Neural Network Processor with a Custom Instruction Set Architecture for Embedded Applications"
+    ]
+  }
 }

@@ -165,7 +165,7 @@ while ``cfg_ack`` is high, and ``cfg_rdata`` is zero otherwise.
 The engine captures the command in ``cfg_clk`` registers when it takes the
 request, passes the request to the core clock domain through a two-flop
 synchronizer, performs the access in one core clock and returns the
-acknowledge the same way. A request takes about seven ``cfg_clk`` cycles
+acknowledge the same way. A request takes three to four ``cfg_clk`` cycles
 from ``cfg_req`` rising to ``cfg_ack`` rising.
 
 4.2 Register map
@@ -247,8 +247,11 @@ history tags and the run state, the call FIFO, CONTROL, the STATUS bits,
 the counters and the stage. The SRAM contents are kept, so the weights
 and parameters survive. ``patch_tready`` and ``call_valid`` are low, so
 no frame beat and no call is transferred, and calls queued before the
-reset are lost. ``cfg_ack`` does not rise while the core is in reset: a
-pending request waits and is performed after the reset. Beats offered in
+reset are lost. A request that the core has not yet performed waits, and
+is performed and acknowledged after the reset. A request whose acknowledge
+was already crossing to ``cfg_clk`` is acknowledged even while the core is
+in reset, and may be performed a second time if the reset ends within about
+two core clocks after the acknowledge is taken. Beats offered in
 the first core clock after the reset may be accepted; a frame must start
 with its header.
 
