@@ -51,7 +51,7 @@ module jauja_bc_tb;
   // ===========================================================================
 
   logic        core_clk     = 1'b0;
-  logic        core_rst_n   = 1'b0;
+  logic        core_rst_n   = 1'b1;
   logic        patch_tvalid = 1'b0;
   logic        patch_tready;
   logic [63:0] patch_tdata  = 64'h0;
@@ -60,7 +60,7 @@ module jauja_bc_tb;
   logic        call_ready   = 1'b0;
   logic [31:0] call_data;
   logic        cfg_clk      = 1'b0;
-  logic        cfg_rst_n    = 1'b0;
+  logic        cfg_rst_n    = 1'b1;
   logic        cfg_req      = 1'b0;
   logic        cfg_we       = 1'b0;
   logic [11:0] cfg_addr     = 12'h0;
@@ -663,14 +663,14 @@ module jauja_bc_tb;
   endtask
 
   // The quiet period lets a stray call show up before the counters are read.
-  task automatic finish_checks(input logic [31:0] status_extra);
+  task automatic finish_checks();
     repeat (2000) @(negedge core_clk);
     if (calls_seen != expected_calls.size())
       miss($sformatf("%0d calls seen, %0d expected", calls_seen, expected_calls.size()));
     if (beat_queue.size() != 0)
       miss($sformatf("%0d beats never taken", beat_queue.size()));
     check_reg(ADDR_ID, ALL_BITS, ID_VALUE, "ID");
-    check_reg(ADDR_STATUS, ALL_BITS, (ref_run_open ? RUN_OPEN : 32'h0) | status_extra, "STATUS at the end");
+    check_reg(ADDR_STATUS, ALL_BITS, ref_run_open ? RUN_OPEN : 32'h0, "STATUS at the end");
     check_counters("end of run");
   endtask
 
@@ -692,10 +692,10 @@ module jauja_bc_tb;
   // Mean core clocks per 32 calls between the given call and the last one.
   function automatic longint batch_clocks(input int first_call);
     longint span;
-    int     calls;
-    calls = calls_seen - 1 - first_call;
+    longint calls;
+    calls = longint'(calls_seen - 1 - first_call);
     span  = call_clock[calls_seen - 1] - call_clock[first_call];
-    return (span * CALLS_PER_BATCH + longint'(calls / 2)) / longint'(calls);
+    return (span * CALLS_PER_BATCH + calls / 2) / calls;
   endfunction
 
   // ===========================================================================
@@ -719,7 +719,7 @@ module jauja_bc_tb;
       $display("FIGURE batch_clocks %0d", batch_clocks(2 * CALLS_PER_BATCH - 1));
       print_window(2 * CALLS_PER_BATCH - 1);
     end
-    finish_checks(32'h0);
+    finish_checks();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -736,17 +736,21 @@ module jauja_bc_tb;
     check_reg(ADDR_CONTROL, ALL_BITS, 32'h0,    "CONTROL after reset");
     check_reg(ADDR_STATUS,  ALL_BITS, 32'h0,    "STATUS after reset");
     check_counters("after reset");
+
+    // unmapped addresses and window reads
     begin
-      logic [11:0] unused_addresses [10];
-      unused_addresses = '{12'h003, 12'h009, 12'h0FF, 12'h1FF, 12'h200, 12'h3FF, 12'h401, 12'h5FF, 12'h600, 12'hFFF};
-      foreach (unused_addresses[i])
-        check_reg(unused_addresses[i], ALL_BITS, 32'h0, "unmapped or window read");
-      foreach (unused_addresses[i])
-        if (unused_addresses[i] < 12'h200 || unused_addresses[i] >= 12'h600)
-          reg_write(unused_addresses[i], ALL_BITS);
-      foreach (unused_addresses[i])
-        check_reg(unused_addresses[i], ALL_BITS, 32'h0, "unmapped read after a write");
+      logic [11:0] zero_addresses [10];
+      zero_addresses = '{12'h003, 12'h009, 12'h0FF, 12'h1FF, 12'h200, 12'h3FF, 12'h401, 12'h5FF, 12'h600, 12'hFFF};
+      foreach (zero_addresses[i])
+        check_reg(zero_addresses[i], ALL_BITS, 32'h0, "unmapped or window read");
+      foreach (zero_addresses[i])
+        if (zero_addresses[i] < WEIGHT_WINDOW || zero_addresses[i] >= 12'h600)
+          reg_write(zero_addresses[i], ALL_BITS);
+      foreach (zero_addresses[i])
+        check_reg(zero_addresses[i], ALL_BITS, 32'h0, "unmapped read after a write");
     end
+
+    // read-only registers
     reg_write(ADDR_ID, 32'h0);
     reg_write(ADDR_FRAMES, ALL_BITS);
     reg_write(ADDR_CALLS, ALL_BITS);
@@ -769,7 +773,7 @@ module jauja_bc_tb;
     tready_must_stay = 1'b0;
     $display("FIGURE power_from_ns %0.0f", idle_from);
     $display("FIGURE power_to_ns %0.0f", $realtime);
-    finish_checks(32'h0);
+    finish_checks();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -777,20 +781,20 @@ module jauja_bc_tb;
   // ---------------------------------------------------------------------------
 
   task automatic test_quarter();
-    int per_batch;
+    longint per_batch;
     read_case("quarter");
     load_memories();
     reg_write(ADDR_CONTROL, ENABLE);
     stream_case();
     wait_for_calls(expected_calls.size(), "quarter");
-    per_batch = expected_calls.size() / 12;
+    per_batch = longint'(expected_calls.size() / (case_beats.size() / FRAME_BEATS));
     if (calls_seen > 2 * per_batch) begin
       $display("%12.3f ns  clocks per batch from call %0d on: %0d", $realtime, 2 * per_batch,
-               (call_clock[calls_seen - 1] - call_clock[2 * per_batch - 1]) * longint'(per_batch)
-               / longint'(calls_seen - 2 * per_batch));
-      print_window(2 * per_batch - 1);
+               (call_clock[calls_seen - 1] - call_clock[2 * per_batch - 1]) * per_batch
+               / (longint'(calls_seen) - 2 * per_batch));
+      print_window(int'(2 * per_batch - 1));
     end
-    finish_checks(32'h0);
+    finish_checks();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -814,7 +818,7 @@ module jauja_bc_tb;
       stream_case();
     end
     wait_for_calls(expected_calls.size(), "sparse cases");
-    finish_checks(32'h0);
+    finish_checks();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -847,7 +851,7 @@ module jauja_bc_tb;
       end
     end
     wait_for_calls(expected_calls.size(), "framing cases");
-    finish_checks(32'h0);
+    finish_checks();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -866,7 +870,7 @@ module jauja_bc_tb;
     call_hold = 1'b1;
     wait_stream_stopped("call_ready held low");
     check_reg(ADDR_STATUS, BUSY | RUN_OPEN, BUSY | RUN_OPEN, "STATUS with the call port stalled");
-    $display("%12.3f ns  %0d calls taken before the core reset, all in the order of workload", $realtime, calls_seen);
+    $display("%12.3f ns  %0d calls taken before the core reset", $realtime, calls_seen);
     read_case("run_b");
 
     // A request raised just before the reset reaches the core only after
@@ -909,7 +913,7 @@ module jauja_bc_tb;
     while (beats_taken - beats_before < 3 * FRAME_BEATS) @(negedge core_clk);
     no_call_allowed = 1'b0;
     wait_for_calls(expected_calls.size(), "run_b after the core reset");
-    finish_checks(32'h0);
+    finish_checks();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -917,12 +921,11 @@ module jauja_bc_tb;
   // ---------------------------------------------------------------------------
 
   task automatic test_cfg_reset();
-    int          reset_point;
-    logic [31:0] data;
+    int reset_point;
     read_case("workload");
     load_memories();
     reg_write(ADDR_CONTROL, ENABLE);
-    reg_read(ADDR_ID, data);
+    check_reg(ADDR_ID, ALL_BITS, ID_VALUE, "ID");
     reset_point = (ack_rise_clocks > 4) ? ack_rise_clocks - 2 : 2;
     $display("%12.3f ns  request to acknowledge: %0d cfg clocks, reset after %0d", $realtime, ack_rise_clocks, reset_point);
     stream_case();
@@ -955,7 +958,7 @@ module jauja_bc_tb;
     check_reg(ADDR_ID, ALL_BITS, ID_VALUE, "ID after the cfg reset");
     check_reg(ADDR_CONTROL, ALL_BITS, ENABLE, "CONTROL after the cfg reset");
     wait_for_calls(expected_calls.size(), "workload across the cfg reset");
-    finish_checks(32'h0);
+    finish_checks();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -964,7 +967,6 @@ module jauja_bc_tb;
 
   task automatic test_window();
     logic [64:0] workload_beats[$];
-    logic [31:0] data;
     int          calls_at_clear;
     int          calls_kept;
     int          batch_end;
@@ -1048,7 +1050,8 @@ module jauja_bc_tb;
     if (calls_kept != batch_end && !(calls_at_clear % CALLS_PER_BATCH == 0 && calls_kept == batch_end + CALLS_PER_BATCH))
       miss($sformatf("%0d calls out after clearing ENABLE at call %0d, expected the batch to end at %0d",
                      calls_kept, calls_at_clear, batch_end));
-    $display("%12.3f ns  ENABLE cleared at call %0d, engine stopped after call %0d", $realtime, calls_at_clear, calls_kept);
+    $display("%12.3f ns  ENABLE cleared at call %0d, engine stopped after call %0d (cycle %0d complete)",
+             $realtime, calls_at_clear, calls_kept, expected_calls[calls_kept - 1][28:13]);
     no_call_allowed = 1'b1;
 
     // second weight set
@@ -1067,7 +1070,7 @@ module jauja_bc_tb;
     no_call_allowed = 1'b0;
     reg_write(ADDR_CONTROL, ENABLE);
     wait_for_calls(expected_calls.size(), "workload with the weight switch");
-    finish_checks(32'h0);
+    finish_checks();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1080,7 +1083,7 @@ module jauja_bc_tb;
     reg_write(ADDR_CONTROL, ENABLE);
     stream_case();
     wait_for_calls(expected_calls.size(), "margin_sweep");
-    finish_checks(32'h0);
+    finish_checks();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1113,7 +1116,7 @@ module jauja_bc_tb;
     ready_random = 1'b1;
     wait_for_calls(expected_calls.size(), "workload with stalls");
     ready_random = 1'b0;
-    finish_checks(32'h0);
+    finish_checks();
   endtask
 
   // ===========================================================================
@@ -1130,7 +1133,11 @@ module jauja_bc_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     $display("%12.3f ns  test %s", $realtime, test_name);
 
-    // both resets from the start
+    // Both resets fall just after the start, so that the reset synchronizers
+    // see an edge whatever state the flops start in.
+    #(1.0);
+    core_rst_n = 1'b0;
+    cfg_rst_n  = 1'b0;
     repeat (4) @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
     @(negedge core_clk);
