@@ -704,6 +704,109 @@ def case_margin_sweep():
                 "\n".join(lines) + "\n")
 
 # ------------------------------------------------------------------------------
+# Rounding ties
+# ------------------------------------------------------------------------------
+
+TIES_CYCLES         = 3
+TIES_FIRST          = 1500
+TIES_HIDDEN_SHIFTS  = (1, 1, 2, 3)
+TIES_OUTPUT_SHIFTS  = (1, 2)
+TIES_LAYERS         = ("spatial", "temporal", "output")
+
+
+def ties_scene():
+    rng = random.Random(1151)
+    return [[[[small(rng, 16) for _ in range(model.PIXELS)] for _ in range(model.CHANNELS)]
+             for _ in range(model.CLUSTERS)]
+            for _ in range(TIES_CYCLES)]
+
+
+def ties_network(scene):
+    """Weights of -2..2 and shifts of 1 to 3, so that acc * M often ends exactly on a half.
+
+    M is 1 for S = 1 and 1 or 3 otherwise. The logit biases are set from the
+    median accumulators over the case's own windows, so that every base wins
+    some calls.
+    """
+    rng = random.Random(1152)
+    spatial = [[[small(rng, 2) for _ in range(model.PIXELS)] for _ in range(model.FILTERS)]
+               for _ in range(model.SPATIAL_TILES)]
+    temporal = [[small(rng, 1) for _ in range(model.SPATIAL_OUTPUTS)]
+                for _ in range(model.TEMPORAL_OUTPUTS)]
+    output = [[small(rng, 2) for _ in range(model.TEMPORAL_OUTPUTS)] for _ in range(model.LOGITS)]
+    weights = model.Weights(spatial, temporal, output)
+
+    hidden = model.SPATIAL_OUTPUTS + model.TEMPORAL_OUTPUTS
+    params = []
+    for index in range(model.PARAM_WORDS):
+        shift = rng.choice(TIES_HIDDEN_SHIFTS if index < hidden else TIES_OUTPUT_SHIFTS)
+        multiplier = rng.choice((1, 3)) if shift > 1 else 1
+        bias = small(rng, 8) if index < hidden else 0
+        params.append(model.Param(bias=bias, multiplier=multiplier, shift=shift, relu=int(index < hidden)))
+
+    # centre the logits
+    accs = [model.output_accumulators(model.temporal_layer(model.spatial_layer(window, weights, params),
+                                                           weights, params), weights, params)
+            for window in scene_windows(scene)]
+    for logit in range(model.LOGITS):
+        median = percentile([acc[logit] for acc in accs], 0.5)
+        params[hidden + logit].bias = -median + small(rng, 2)
+    return weights, params
+
+
+def even_ties(weights, params, windows):
+    """Outputs, exact ties and ties with an even floor left visible by the clamp, per layer and row."""
+    counts = {(layer, row): [0, 0, 0] for layer in TIES_LAYERS for row in range(model.FILTERS)}
+    first = {"spatial": 0, "temporal": model.SPATIAL_OUTPUTS,
+             "output": model.SPATIAL_OUTPUTS + model.TEMPORAL_OUTPUTS}
+
+    def count(layer, accs):
+        for index, acc in enumerate(accs):
+            param = params[first[layer] + index]
+            entry = counts[(layer, index % model.FILTERS)]
+            entry[0] += 1
+            if param.shift == 0:
+                continue
+            product = acc * param.multiplier
+            floor_part = product >> param.shift
+            if product - (floor_part << param.shift) != 1 << (param.shift - 1):
+                continue
+            entry[1] += 1
+            low = 0 if param.relu else -128
+            if floor_part % 2 == 0 and low <= floor_part < 127:
+                entry[2] += 1
+
+    for window in windows:
+        accs = model.spatial_accumulators(window, weights, params)
+        count("spatial", accs)
+        spatial = model.spatial_layer(window, weights, params)
+        accs = model.temporal_accumulators(spatial, weights, params)
+        count("temporal", accs)
+        temporal = model.temporal_layer(spatial, weights, params)
+        count("output", model.output_accumulators(temporal, weights, params))
+    return counts
+
+
+def case_rounding_ties():
+    scene = ties_scene()
+    weights, params = ties_network(scene)
+    network = NetworkSet(model.pack_weights(weights), param_words(params))
+    beats = run_frames(scene, TIES_FIRST, [ALL_VALID] * TIES_CYCLES)
+    counts = even_ties(weights, params, scene_windows(scene))
+    lines = ["layer     row  outputs  ties  even floor"]
+    for (layer, row), (outputs, ties, even) in counts.items():
+        lines.append(f"{layer:8s}  {row:3d}  {outputs:7d}  {ties:4d}  {even:10d}")
+    return Case("rounding_ties", network, beats,
+                f"One run of {TIES_CYCLES} cycles ({TIES_FIRST} to {TIES_FIRST + TIES_CYCLES - 1}, "
+                "all valid) with pixels of -16..16, weights of -2..2 and shifts S of 1 to 3, so "
+                "that y = acc * M often lies exactly halfway between two integers after the shift "
+                "in every layer and on every array row. Round half to even and round half up "
+                "then differ whenever the floor is even, which moves features and logits by one "
+                "and changes many calls. The table below counts per layer and row the outputs, "
+                "the exact ties and the ties with an even floor that the clamp leaves visible",
+                "\n".join(lines) + "\n")
+
+# ------------------------------------------------------------------------------
 # Output
 # ------------------------------------------------------------------------------
 
@@ -786,6 +889,7 @@ def all_cases():
             case_single(workload),
             case_index_wrap(workload),
             case_margin_sweep(),
+            case_rounding_ties(),
             case_weights2(second),
             case_run_b(workload)]
 

@@ -440,7 +440,7 @@ def test_open_run_at_end_of_stream():
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 CASE_NAMES = ["workload", "quarter", "groups_13_empty", "split_lanes", "mask_change",
               "drop_end", "no_start", "drop_mid", "index_gap", "malformed", "close_by_start",
-              "single", "index_wrap", "margin_sweep", "weights2", "run_b"]
+              "single", "index_wrap", "margin_sweep", "rounding_ties", "weights2", "run_b"]
 CASE_FILES = ["weights.hex", "params.hex", "frames.hex", "calls.hex", "readme.txt"]
 
 
@@ -497,3 +497,45 @@ def test_margin_sweep_logits_are_centre_pixels():
             base, quality = model.softmax_call(logits)
             expected.append(model.call_word(base, quality, cluster, gen_cases.SWEEP_FIRST + t))
     assert model.read_hex(CASES / "margin_sweep" / "calls.hex") == expected
+
+
+# ------------------------------------------------------------------------------
+# Rounding ties case
+# ------------------------------------------------------------------------------
+
+# Visible ties with an even floor needed per layer and array row
+TIES_NEEDED = {"spatial": 100, "temporal": 5, "output": 15}
+
+
+def round_half_up_shift(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def test_rounding_ties_in_every_layer_and_row():
+    scene = gen_cases.ties_scene()
+    weights, params = gen_cases.ties_network(scene)
+    counts = gen_cases.even_ties(weights, params, gen_cases.scene_windows(scene))
+    for (layer, row), (_, _, even) in counts.items():
+        assert even >= TIES_NEEDED[layer], f"{layer} row {row}: {even} ties with an even floor"
+
+
+@pytest.mark.parametrize("row", range(model.FILTERS))
+def test_rounding_ties_tell_half_even_from_half_up(row, monkeypatch):
+    """Rounding ties up on one array row, in every layer, changes calls of the case."""
+    def half_up_layer(accs, params, layer, trace):
+        outputs = []
+        for index, (acc, param) in enumerate(zip(accs, params)):
+            if index % model.FILTERS == row:
+                value = round_half_up_shift(acc * param.multiplier, param.shift)
+                outputs.append(model.clamp(value, 0 if param.relu else -128, 127))
+            else:
+                outputs.append(model.requantize(acc, param))
+        return outputs
+
+    expected = model.read_hex(CASES / "rounding_ties" / "calls.hex")
+    monkeypatch.setattr(model, "requantize_layer", half_up_layer)
+    changed = model.run_case(CASES / "rounding_ties").calls
+    assert len(changed) == len(expected)
+    assert sum(a != b for a, b in zip(changed, expected)) >= 5

@@ -480,6 +480,7 @@ module jauja_bc_tb;
   // The host works on the falling edge of cfg_clk, half a clock after the
   // engine's registers move, so it never races them.
   bit  cfg_junk        = 1'b0;
+  bit  ack_linger      = 1'b0;
   real host_edge_time  = -1.0;
   int  last_ack_clocks = 0;
   int  ack_rise_clocks = 0;
@@ -538,7 +539,18 @@ module jauja_bc_tb;
       wait_ack(1'b1, what);
       ack_rise_clocks = last_ack_clocks + 1;
       host_result = cfg_rdata;
-      cfg_req     = 1'b0;
+
+      // A slow host keeps cfg_req up for a while after the acknowledge,
+      // which must hold with its read data until the request falls.
+      if (ack_linger) begin
+        repeat ($urandom_range(3)) begin
+          @(negedge cfg_clk);
+          if (!cfg_ack || cfg_rdata != host_result)
+            miss($sformatf("%s: cfg_ack %0d, cfg_rdata %08h while cfg_req is still high after the acknowledge",
+                           what, cfg_ack, cfg_rdata));
+        end
+      end
+      cfg_req = 1'b0;
       host_scramble();
       if (host_check && (host_result & host_mask) != (host_data & host_mask))
         miss($sformatf("%s: register 0x%03h reads %08h, expected %08h under mask %08h",
@@ -804,6 +816,7 @@ module jauja_bc_tb;
   task automatic test_sparse();
     string names [3];
     names = '{"groups_13_empty", "split_lanes", "mask_change"};
+    ack_linger  = 1'b1;
     gap_percent = 10;
     idle_junk   = 1'b1;
     cfg_junk    = 1'b1;
@@ -828,6 +841,7 @@ module jauja_bc_tb;
   task automatic test_framing();
     string names [8];
     names = '{"drop_end", "no_start", "drop_mid", "index_gap", "malformed", "close_by_start", "single", "index_wrap"};
+    ack_linger  = 1'b1;
     gap_percent = 20;
     idle_junk   = 1'b1;
     cfg_junk    = 1'b1;
@@ -1074,7 +1088,7 @@ module jauja_bc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // margin: softmax and quality across the segment boundaries
+  // margin: softmax segment boundaries, then exact rounding ties
   // ---------------------------------------------------------------------------
 
   task automatic test_margin();
@@ -1083,6 +1097,15 @@ module jauja_bc_tb;
     reg_write(ADDR_CONTROL, ENABLE);
     stream_case();
     wait_for_calls(expected_calls.size(), "margin_sweep");
+
+    // second weight set
+    reg_write(ADDR_CONTROL, 32'h0);
+    wait_status(BUSY, 32'h0, 400, "BUSY after margin_sweep");
+    read_case("rounding_ties");
+    load_memories();
+    reg_write(ADDR_CONTROL, ENABLE);
+    stream_case();
+    wait_for_calls(expected_calls.size(), "rounding_ties");
     finish_checks();
   endtask
 
@@ -1092,6 +1115,7 @@ module jauja_bc_tb;
 
   task automatic test_backpressure();
     int burst;
+    ack_linger  = 1'b1;
     read_case("workload");
     load_memories();
     reg_write(ADDR_CONTROL, ENABLE);
