@@ -326,6 +326,11 @@ each. Slot s (0 to 6), lane group g and pixel p (0 to 35) are at address
 low 64 bits hold the even pixel. Reads take the even clocks and writes the
 odd clocks, so the stream and the window never meet on a bank port.
 
+The history read takes three clocks from the address register to the
+operand register of row 0: the SRAM read edge, the capture register and
+the operand register with its zero forcing. The limit is five clocks, so
+two clocks remain for wire pipelining if the floorplan needs them.
+
 4.3 Weight and parameter maps
 -----------------------------
 
@@ -399,7 +404,9 @@ Every flop except the reset synchronizers is a scan flop (SDFH, with a QN
 output and no asynchronous reset). The scan flops are swapped in and
 stitched by the project's own scripts after placement, by location. Chains
 never mix the clock domains, never end on a synchronizer's first stage and
-hold at most 500 flops each. The ``func`` mode holds ``scan_en`` at 0. The
+hold at most 500 flops each. The 8,321 flops of the placed design need at
+least 17 chains, and 20 chains (SCAN_CHAINS = 20) keep each within 434
+flops. The ``func`` mode holds ``scan_en`` at 0. The
 ``shift`` mode leaves it free, so that shift paths through the clock gates
 are timed. Every clock gate has its test enable on ``scan_en``.
 
@@ -489,7 +496,41 @@ every M7 shape of the grid stays outside the reserved bands. The static
 drop limit is 3% per rail, with each 256x64 SRAM taken at 3 mW and each
 256x128 SRAM at 5 mW.
 
-8. Verification
+8. Array size
+=============
+
+The array size is the parameter MAC_ROWS, 3 to 5 rows of 8 lanes (24 to
+40 MACs). The cell counts of the first synthesis at each size are given in
+the following table. They come from the flow's synthesis
+(``make synth`` with VERILOG_TOP_PARAMS set to MAC_ROWS, settings of
+flow/config.mk at commit 8dbd532), count every mapped cell, buffers and
+clock gates included, and exclude the six macros.
+
+.. table:: Size against MAC_ROWS (first synthesis, run S1)
+
+   ========  ========  ==============  ====================  =================
+   MAC_ROWS  Cells     Area (um2,      Clocks per batch      Clocks per call
+                       macros incl.)
+   ========  ========  ==============  ====================  =================
+   3         61,752    13,079          about 2,550           about 80
+   4         77,373    14,923          1,462 (measured)      45.7
+   5         92,352    16,682          about 1,480           about 46
+   ========  ========  ==============  ====================  =================
+
+Only four rows tile the four spatial filters exactly. Three rows need two
+passes for each spatial tile (three filters and one), three temporal tiles
+and two output tiles, which gives 616 clocks a lane group and about 80
+clocks a call, far above the 48 allowed. Five rows leave one row idle in
+the spatial and output phases and need two temporal tiles as four rows do,
+so they add area without throughput. The throughput of rows 3 and 5 is
+estimated from the tile counts, since the schedule is implemented for four
+rows only.
+
+Three rows come nearest to the 50,000-cell estimate, but miss the
+throughput. MAC_ROWS stays at 4. Another row count needs its own mapping of
+layers to rows, and that mapping needs its own review.
+
+9. Verification
 ===============
 
 The reference model (model/jbc_model.py) is bit-exact at the ports. It

@@ -7,7 +7,7 @@ module jauja_bc
   import jbc_pkg::*;
 #(
   parameter int MAC_ROWS    = 4,
-  parameter int SCAN_CHAINS = 8
+  parameter int SCAN_CHAINS = 20
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,

@@ -68,8 +68,8 @@ module jauja_bc_tb;
   logic        cfg_ack;
   logic [31:0] cfg_rdata;
   logic        scan_en      = 1'b0;
-  logic [7:0]  scan_in      = 8'h0;
-  logic [7:0]  scan_out;
+  logic [19:0] scan_in      = '0;
+  logic [19:0] scan_out;
 
   jauja_bc dut (
     .core_clk     (core_clk),
