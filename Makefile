@@ -1,0 +1,106 @@
+# ==============================================================================
+# Makefile : build flow of the jauja_bc engine
+# ==============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD_DIR   := $(PROJECT_DIR)/build/flow
+NUM_CORES   ?= 4
+PYTHON      ?= python3
+OPENROAD    ?= openroad
+
+# DFFHQx4 has no scan twin. The platform sets this list after the design
+# configuration, so it is given here on the command line. Scan flops stay
+# usable, so that repair can size them after the swap.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+ORFS := $(MAKE) --no-print-directory -C $(BUILD_DIR) -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+        WORK_HOME=$(BUILD_DIR) \
+        NUM_CORES=$(NUM_CORES) \
+        DONT_USE_CELLS="$(DONT_USE)"
+
+RESULTS := $(BUILD_DIR)/results/asap7/jauja_bc/base
+LOGS    := $(BUILD_DIR)/logs/asap7/jauja_bc/base
+REPORTS := $(BUILD_DIR)/reports/asap7/jauja_bc/base
+
+.PHONY: all synth floorplan place cts route gds eco check-floorplan check-place floorplan-size \
+        cases clean-flow $(addprefix redo-,synth floorplan place cts route gds)
+
+all: gds
+
+$(BUILD_DIR):
+	mkdir -p $@
+
+# ------------------------------------------------------------------------------
+# Flow stages
+# ------------------------------------------------------------------------------
+
+synth: | $(BUILD_DIR)
+	$(ORFS) synth
+
+floorplan: | $(BUILD_DIR)
+	$(ORFS) floorplan
+
+# Through global placement and scan stitching, then the placement checks
+place: | $(BUILD_DIR)
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory check-place check-floorplan
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+gds: route
+	$(ORFS) finish
+
+# Repair round on the routed database, finished as the flow variant eco
+eco: gds
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_RESULTS_DIR=$(BUILD_DIR)/results/asap7/jauja_bc/eco
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Restart from a stage whose scripts or settings changed
+redo-synth:
+	$(ORFS) clean_synth
+	$(MAKE) --no-print-directory synth
+redo-floorplan:
+	$(ORFS) clean_floorplan
+	$(MAKE) --no-print-directory floorplan
+redo-place:
+	$(ORFS) clean_place
+	$(MAKE) --no-print-directory place
+redo-cts:
+	$(ORFS) clean_cts
+	$(MAKE) --no-print-directory cts
+redo-route:
+	$(ORFS) clean_route
+	$(MAKE) --no-print-directory route
+redo-gds:
+	$(ORFS) clean_finish
+	$(MAKE) --no-print-directory gds
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Outline lines for flow/config.mk from the synthesized netlist
+floorplan-size:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/floorplan_size.tcl RUN_LOG_NAME_STEM=floorplan_size
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+check-place:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place
+
+# ------------------------------------------------------------------------------
+# Test cases
+# ------------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/gen_cases.py

@@ -1,0 +1,108 @@
+# ==============================================================================
+# eco.tcl : timing repair round on the routed database
+# ==============================================================================
+
+# One round on 6_final.odb with extracted parasitics at both corners: repair,
+# legalize only the new and resized cells, reroute the nets whose pins
+# changed and fill. The result is written as 6_1_fill.odb of the flow
+# variant in ECO_RESULTS_DIR, whose final report and GDS the flow then makes.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+set block   [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+file mkdir $::env(ECO_RESULTS_DIR)
+
+# ------------------------------------------------------------------------------
+# Parasitics of the routed layout
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_RESULTS_DIR)/7_eco_start.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_RESULTS_DIR)/7_eco_start.spef
+}
+set_propagated_clock [all_clocks]
+
+puts "Before the round:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Pins and places of every signal net, to find what the round touches
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+set before [net_pins]
+set unchanged {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend unchanged $inst
+  }
+}
+
+remove_fillers
+source [file join [file dirname [info script]] pre_global_route.tcl]
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Only new and resized cells move in legalization
+foreach inst $unchanged {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reroute what changed
+# ------------------------------------------------------------------------------
+
+set after [net_pins]
+set rerouted 0
+dict for {name terms} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "ECO nets to reroute: $rerouted"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
+file copy -force $results/6_final.sdc $::env(ECO_RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,15 @@
+# ==============================================================================
+# pre_global_route.tcl : routing layers and capacity
+# ==============================================================================
+
+# Pin access crowds M2 and the SRAM pins crowd M4 at the channel mouths, so
+# those keep the largest reserve. M7 has already lost a third of its tracks to
+# the band obstructions.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.10
+
+set_routing_layers -signal M2-M7 -clock M4-M7
