@@ -104,3 +104,31 @@ check-place:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# ------------------------------------------------------------------------------
+# Test command and sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: test signoff own-checks
+
+# Model tests, bench, coverage and mutants, the flow through placement with
+# its checks, and the early sign-off run on the placed database
+test:
+	scripts/test_all.sh
+
+# The project's own checks on the final database
+own-checks:
+	$(PYTHON) scripts/fourstate_sim.py
+	$(PYTHON) scripts/gating_share.py
+	$(PYTHON) scripts/vt_share.py
+	$(PYTHON) scripts/history_latency.py
+	scripts/scan_shift_sim.sh
+	$(PYTHON) scripts/power_ratio.py
+
+# From a clean build folder to GDS, then the full sign-off run and the own
+# checks; make continues past a failure so that every figure is reported
+signoff:
+	rm -rf $(BUILD_DIR)
+	$(MAKE) --no-print-directory gds NUM_CORES=8
+	-signoff run signoff/jauja_bc.toml -j 8 --out build/signoff/jauja_bc
+	-$(MAKE) --no-print-directory -k own-checks
