@@ -132,3 +132,10 @@ signoff:
 	$(MAKE) --no-print-directory gds NUM_CORES=8
 	-signoff run signoff/jauja_bc.toml -j 8 --out build/signoff/jauja_bc
 	-$(MAKE) --no-print-directory -k own-checks
+
+# Layout picture of the README (PNG, reduced to 640 pixels and 32 colours)
+PICTURE_ODB ?= $(RESULTS)/6_final.odb
+picture:
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(BUILD_DIR)/layout.png \
+	  xvfb-run -a $(OPENROAD) -exit -no_splash scripts/layout_picture.tcl
+	convert $(BUILD_DIR)/layout.png -resize 640x -colors 32 PNG8:doc/figures/jauja_bc_layout.png
