@@ -22,7 +22,6 @@ file named in the last column.
                        placement
    P2      48e7bb0     global       -6.4        -0.006      -          -         -      15,614      p1_p2_placement.rst
                        placement
-   P2      48e7bb0     detailed     -47.1       -1.39       -          -         -      15,624      p1_p2_placement.rst
+   P2      48e7bb0     detailed     +38.0       0           -          -         -      15,624      p1_p2_placement.rst
                        placement
-                       (flow SDC)
    ======  ==========  ===========  ==========  ==========  =========  ========  =====  ==========  ====================

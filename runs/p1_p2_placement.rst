@@ -33,6 +33,8 @@ detailed placement uses the flow's SDC, which leaves scan_en free.
    WNS, func, SS (ps)         -80.3       -6.4        global placement
    TNS, func, SS (ns)         -0.351      -0.006      global placement
    Failing endpoints          8           1           all in requantizer row 3
+   WNS, func, SS (ps)         -           +38.0       after repair and detailed
+                                                      placement, TNS 0
    WNS, flow SDC (ps)         -           -47.1       after detailed placement
    Design area (um2)          15,622      15,624
    =========================  ==========  ==========  =========================
@@ -42,7 +44,9 @@ requantizer (``g_requant[3].u_requant/partial[145]``, -80.3 ps). In P2 the
 worst path starts at ``g_requant[3].u_requant/partial[121]``, whose QN pin
 drives 47.8 fF with a 610 ps slew before repair, and ends at
 ``product[47]`` (-6.4 ps). The repair after global placement buffers such
-nets.
+nets: after it and detailed placement every ``func`` endpoint meets at SS
+with ideal clocks, the worst being ``g_requant[1].u_requant/partial[71]``
+at +38.0 ps.
 
 The worst path of the flow's report after detailed placement runs from the
 ``scan_en`` input (420 ps input delay) to the scan-enable pins of the MAC

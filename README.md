@@ -56,7 +56,7 @@ placement figures from run P2 (runs/README.rst).
 | Mutants caught (all, control) | 85%, 70% | 80% (open), 100% | signoff mutants, 8dbd532 |
 | Reference model tests | all pass | 126 of 126 | pytest, 8dbd532 |
 | Cells after first synthesis | at most 100,000 (planned 50,000) | 77,373 | S1, 151aa55 |
-| Setup slack, func, SS, placed | about -47 ps or better | -6.4 ps (ideal clocks) | P2, 48e7bb0 |
+| Setup slack, func, SS, placed | about -47 ps or better | +38.0 ps after detailed placement (ideal clocks) | P2, 48e7bb0 |
 | Utilization at floorplan | 52% | 52.4% | P2, 48e7bb0 |
 | Die aspect, long side west to east | 1.4:1 | 1.400 (205.63 x 146.88 um) | P2, 48e7bb0 |
 | Pins on their edges | all | 225 of 225 | P2, 48e7bb0 |
