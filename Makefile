@@ -20,6 +20,10 @@ ORFS := $(MAKE) --no-print-directory -C $(BUILD_DIR) -f $(FLOW_HOME)/Makefile \
         DONT_USE_CELLS="$(DONT_USE)"
 
 RESULTS := $(BUILD_DIR)/results/asap7/jauja_bc/base
+
+# ORFS decides by dates; stages whose inputs kept their content are dated
+# again after a new checkout, and each finished stage is stamped.
+STAMPS := $(PYTHON) $(PROJECT_DIR)/scripts/stage_stamps.py
 LOGS    := $(BUILD_DIR)/logs/asap7/jauja_bc/base
 REPORTS := $(BUILD_DIR)/reports/asap7/jauja_bc/base
 
@@ -36,24 +40,36 @@ $(BUILD_DIR):
 # ------------------------------------------------------------------------------
 
 synth: | $(BUILD_DIR)
+	$(STAMPS) restore
 	$(ORFS) synth
+	$(STAMPS) record
 
 floorplan: | $(BUILD_DIR)
+	$(STAMPS) restore
 	$(ORFS) floorplan
+	$(STAMPS) record
 
 # Through global placement and scan stitching, then the placement checks
 place: | $(BUILD_DIR)
+	$(STAMPS) restore
 	$(ORFS) 3_3_place_gp
+	$(STAMPS) record
 	$(MAKE) --no-print-directory check-place check-floorplan
 
 cts: place
+	$(STAMPS) restore
 	$(ORFS) cts
+	$(STAMPS) record
 
 route: cts
+	$(STAMPS) restore
 	$(ORFS) route
+	$(STAMPS) record
 
 gds: route
+	$(STAMPS) restore
 	$(ORFS) finish
+	$(STAMPS) record
 
 # Repair round on the routed database, finished as the flow variant eco
 eco: gds
