@@ -40,8 +40,9 @@ given in the following table. All outputs come from flops.
    scan_out          out    N      both    south  scan chain outputs
    ================  =====  =====  ======  =====  ===========================================
 
-N is the number of scan chains, the top-level parameter SCAN_CHAINS. In the
-RTL ``scan_out`` is tied low; the chains are stitched after placement.
+N is the number of scan chains, set by the top-level parameter SCAN_CHAINS
+to 20. In the RTL ``scan_out`` is tied low, and the chains are stitched
+after placement.
 
 2. Patch stream
 ===============
