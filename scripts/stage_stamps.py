@@ -25,7 +25,7 @@ STAGES = [
     ("1", "1_synth.odb", ["rtl/*.sv", "constraints/*.sdc", "flow/config.mk", "Makefile"]),
     ("2", "2_floorplan.odb", ["flow/floorplan.tcl", "flow/macros.tcl", "flow/pins.tcl",
                               "flow/tapcell.tcl", "flow/pdn.tcl", "flow/set_rc.tcl"]),
-    ("3", "3_place.odb", ["flow/global_place.tcl", "flow/scan_stitch.tcl"]),
+    ("3", "3_3_place_gp.odb", ["flow/global_place.tcl", "flow/scan_stitch.tcl"]),
     ("4", "4_cts.odb", ["flow/pre_cts.tcl", "flow/post_cts.tcl"]),
     ("5", "5_route.odb", ["flow/pre_global_route.tcl"]),
     ("6", "6_final.odb", ["flow/final.tcl"]),
@@ -52,16 +52,20 @@ def hashes():
 
 
 def outputs(number):
-    found = []
+    """The stage's files in the order that they are made: for synthesis the
+    objects and the clock period first, then the numbered steps by name."""
+    first, steps = [], []
     for folder in ("results", "logs", "reports", "objects"):
         base = WORK / folder / PLATFORM
         if base.is_dir():
-            found += [path for path in base.rglob("*") if path.is_file()
-                      and (path.name.startswith(f"{number}_") or (number == "1" and folder == "objects"))]
+            steps += [path for path in base.rglob("*") if path.is_file() and path.name.startswith(f"{number}_")]
+            if number == "1" and folder == "objects":
+                first += [path for path in base.rglob("*") if path.is_file()]
     if number == "1":
-        found += [WORK / "results" / PLATFORM / name for name in ("clock_period.txt", "mem.json")]
-        found += list((WORK / "reports" / PLATFORM).glob("synth_*"))
-    return sorted(path for path in found if path.exists())
+        first += [WORK / "results" / PLATFORM / name for name in ("clock_period.txt", "mem.json")]
+        steps += list((WORK / "reports" / PLATFORM).glob("synth_*"))
+    ordered = sorted(first) + sorted(steps, key=lambda path: (path.name, str(path)))
+    return [path for path in ordered if path.exists()]
 
 
 def restore():
