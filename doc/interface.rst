@@ -122,7 +122,9 @@ masks.
 ----------------
 
 ``patch_tready`` is low while the engine is in reset, while no history
-slot is free and while a START frame waits for a closed run to flush.
+slot is free, and while a START frame waits until every call of the run
+before it has been computed, whether that run ended with END or was closed
+by the START. It is also low for a few clocks after each frame.
 Frames are accepted while ENABLE is clear, as long as history slots are
 free. The number of beats accepted ahead of the computation is not fixed
 by this interface.

@@ -258,8 +258,10 @@ temporal and output phases and S0' is group 0 of the next cycle. A temporal
 phase reads one feature bank while the other bank receives the drain of the
 spatial phase before it. A temporal phase starts only once the drain into
 the bank that it reads is complete, which matters when a skipped group
-removes the spatial phase in between. Each output tile waits for the
-temporal drain (about 20 clocks), so a batch takes about 1,470 clocks.
+removes the spatial phase in between. Each output tile waits 21 clocks for
+the temporal drain, so a batch takes 1,392 + 4 x 22 = 1,480 clocks from one
+batch's first call to the next. The sustained workload run measures 1,462
+clocks per 32 calls in steady state (signoff bench, commit 151aa55).
 
 A lane group with no valid cluster in the called cycle is skipped. S0' is
 computed only when the next cycle is ready and ENABLE is set. When ENABLE
@@ -270,9 +272,12 @@ again, so that it uses the weights then in memory.
 3.4 Window and runs
 -------------------
 
-The history holds seven slots. Each slot is tagged with the 16-bit cycle
-index of the accepted frame that it holds. The window of cycle t selects
-its five positions by cycle index, and a position whose cycle is before
+The history holds seven slots. Each slot holds the 16-bit cycle index of
+its accepted frame and its distance from the accepted frame before it in
+the run (1, 2, or 3 and more, where the run's first frame counts as 3 and
+more). The window of cycle t selects its five positions by cycle index
+through these distances, which also holds across the index wrap, and a
+position whose cycle is before
 the run's START, after its last cycle or missing reads as zero. The
 operands are forced to zero at the row-0 input, so that no stale slot
 content enters the array. Seven slots hold the five of the window and let
