@@ -276,9 +276,9 @@ The history holds seven slots. Each slot holds the 16-bit cycle index of
 its accepted frame and its distance from the accepted frame before it in
 the run (1, 2, or 3 and more, where the run's first frame counts as 3 and
 more). The window of cycle t selects its five positions by cycle index
-through these distances, which also holds across the index wrap, and a
-position whose cycle is before
-the run's START, after its last cycle or missing reads as zero. The
+through these distances, which also holds across the index wrap. A
+position whose cycle is before the run's START, after its last cycle or
+missing reads as zero. The
 operands are forced to zero at the row-0 input, so that no stale slot
 content enters the array. Seven slots hold the five of the window and let
 the stream run two cycles ahead.
