@@ -7,6 +7,7 @@
     "rtl/jbc_clock_gate.sv",
     "rtl/jbc_sram_256x128.sv",
     "rtl/jbc_sram_256x64.sv",
+    "rtl/jbc_isolation.sv",
     "rtl/jbc_mac_cell.sv",
     "rtl/jbc_mac_array.sv",
     "rtl/jbc_requantizer.sv",

@@ -46,12 +46,23 @@ module jbc_feature_store
   logic [MAC_ROWS-1:0][LANES-1:0][7:0] collector;
 
   for (genvar row = 0; row < MAC_ROWS; row++) begin : g_row
+    logic row_clk;
+
+    // Row gate ahead of the byte gates, which see a clock only while the
+    // requantizer of the row delivers
+    jbc_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (row_valid[row] | reset),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       logic       byte_clk;
       logic [7:0] result_byte;
 
       jbc_clock_gate u_gate (
-        .clk         (clk),
+        .clk         (row_clk),
         .enable      ((row_valid[row] && row_lane[row] == 3'(lane)) | reset),
         .test_enable (scan_en),
         .gated_clk   (byte_clk)

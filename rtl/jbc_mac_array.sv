@@ -65,6 +65,10 @@ module jbc_mac_array
   logic [MAC_ROWS-1:0]            row_request;
   logic [MAC_ROWS-1:0]            row_clk;
 
+  logic [MAC_ROWS-1:0][LANES-1:0] cell_mac_enable;
+  logic [MAC_ROWS-1:0][LANES-1:0] cell_result_enable;
+  logic [LANES-1:0]               column_clk;
+
   assign clock_request = step_valid | (|chain_valid) | (|row_busy);
 
   // Read data and capture stages
@@ -158,6 +162,30 @@ module jbc_mac_array
   // Lanes outside the mask enter as zero, so their products stay at zero.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_entry
     assign operand_link[0][lane] = stage_mask[1][lane] ? operand_word[8*lane +: 8] : 8'd0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Lane column gates
+  // --------------------------------------------------------------------------
+
+  // A column runs while any of its cells has a gate open, so the cell gates
+  // of a stopped lane see no clock at all.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_column
+    logic column_enable;
+
+    always_comb begin
+      column_enable = reset;
+      for (int row = 0; row < MAC_ROWS; row++) begin
+        column_enable = column_enable | cell_mac_enable[row][lane] | cell_result_enable[row][lane];
+      end
+    end
+
+    jbc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (column_enable),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk[lane])
+    );
   end
 
   // --------------------------------------------------------------------------
@@ -321,10 +349,13 @@ module jbc_mac_array
       end
     end
 
+    assign cell_mac_enable[row]    = mac_enable;
+    assign cell_result_enable[row] = result_enable;
+
     // Cells
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       jbc_mac_cell u_cell (
-        .clk           (clk),
+        .clk           (column_clk[lane]),
         .reset         (reset),
         .scan_en       (scan_en),
         .mac_enable    (mac_enable[lane]),

@@ -47,6 +47,8 @@ module jbc_mac_cell (
   logic               product_first;
   logic signed [31:0] accumulator;
   logic signed [31:0] addend;
+  logic signed [7:0]  weight_used;
+  logic signed [31:0] bias_used;
 
   // The operand clears in reset so that a lane that is never valid keeps
   // its multiplier inputs at zero.
@@ -60,10 +62,25 @@ module jbc_mac_cell (
 
   // Each cell keeps its own copy of the first-step flag, so the select of
   // the bias multiplexer does not fan out across the row.
-  assign addend = product_first ? bias : accumulator;
+  assign addend = product_first ? bias_used : accumulator;
+
+  // Weight and bias are broadcast to every lane, so a stopped cell forces
+  // its copies to zero. The gates sit in their own module so that synthesis
+  // cannot fold them into the multiplier and adder.
+  jbc_isolation #(.WIDTH(8)) u_weight_isolation (
+    .enable   (mac_enable),
+    .data_in  (weight),
+    .data_out (weight_used)
+  );
+
+  jbc_isolation #(.WIDTH(32)) u_bias_isolation (
+    .enable   (mac_enable),
+    .data_in  (bias),
+    .data_out (bias_used)
+  );
 
   always_ff @(posedge mac_clk) begin
-    product       <= operand * weight;
+    product       <= operand * weight_used;
     product_first <= first;
     accumulator   <= addend + 32'(product);
   end

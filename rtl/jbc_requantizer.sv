@@ -194,9 +194,19 @@ module jbc_requantizer
 
   logic signed [31:0] selected_sum;
   logic [15:0]        select_multiplier;
+  logic [2:0]         held_lane;
+  logic [2:0]         select_lane;
+
+  // Slots of invalid lanes keep the select on the last valid lane, so the
+  // multiplexer stays quiet while the walk passes them.
+  assign select_lane = walk_valid ? walk_lane : held_lane;
 
   always_ff @(posedge stage_clk[1]) begin
-    selected_sum        <= lane_result[walk_lane];
+    held_lane <= walk_lane;
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    selected_sum        <= lane_result[select_lane];
     select_multiplier <= walk_multiplier;
   end
 

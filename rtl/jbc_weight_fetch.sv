@@ -148,14 +148,17 @@ module jbc_weight_fetch
 
     assign row_weight[row] = weight;
 
+    // Rows below take only the bytes from their own upward.
     if (row + 1 < MAC_ROWS) begin : g_next
-      logic [31:0] bytes;
+      localparam int LOW = 8 * (row + 1);
+
+      logic [31:LOW] bytes;
 
       always_ff @(posedge skew_clk) begin
-        bytes <= skew[row];
+        bytes <= skew[row][31:LOW];
       end
 
-      assign skew[row+1] = bytes;
+      assign skew[row+1] = {bytes, LOW'(0)};
     end
   end
 
