@@ -422,8 +422,12 @@ Gating has two levels. Each unit has a gate near the root. Fine gates
 serve each row, each lane and each register group. The enable of a MAC is
 lane valid AND row active AND accumulate, decoded one clock ahead in
 registers replicated per row, so that it reaches its gate within one clock
-together with the gate's setup time. Invalid lanes also hold their operands
-at zero. Requantizer stages, feature collector bytes and call registers
+together with the gate's setup time. Each lane column of the array has a
+gate of its own ahead of its cells' gates, opened by the OR of their
+enables, so that the cell gates of a stopped lane see no clock. Invalid
+lanes hold their operands at zero, and a stopped cell forces its copies of
+the row's weight and bias broadcasts to zero, so that its multiplier and
+adder do not toggle. Requantizer stages, feature collector bytes and call registers
 are enabled by the valid bit of the lane they carry. Each domain's
 synchronized reset is ORed into every gate's enable, so that synchronous
 resets reach gated registers. At least 92% of the flops sit behind a gate.
@@ -454,7 +458,11 @@ netlist.
    ========================  ==========  ==============
 
 The lane-sliced share is 80%, which gives 0.25 x 80% + 20% = 40% at
-quarter load. At idle the unit gates close and only the clock root and the
+quarter load. The first placed design measured 60% in the MAC cells and 24%
+in the requantizers, with about 14% in logic that runs for every lane group
+whatever its mask, and its invalid lanes still drew 15% of a valid lane's
+power (runs/e1_quarter_power.rst). The column gates and operand isolation
+above answer that. At idle the unit gates close and only the clock root and the
 ingress stay active, which is within the 15% limit.
 
 7. Floorplan and power grid

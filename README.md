@@ -32,9 +32,11 @@ Open items:
 
 - Mutants: 24 of 30 caught against a bar of 26 (signoff/pending). The six
   survivors were shown by analysis to change nothing at the ports.
-- Quarter-load power is estimated at 45.3% of full load against 40%, on the
-  placed database without extracted parasitics. The idle ratio (3.2%) meets
-  its limit. The final figure needs the routed database.
+- Quarter-load power: the first placed design (P2) was estimated at 45.3%
+  of full load against 40%. Lane column gates and operand isolation
+  (commit 16f8a68, runs/e1_quarter_power.rst) bring the estimate on the
+  synthesized netlist from 48.1% to 36.7%. The figure on a placed and
+  routed database of the new RTL has not been measured.
 - The cell count of the first synthesis is 77,373 against the estimate of
   50,000, and within the limit of 100,000. Three rows would come nearer
   (61,752) but cannot give one call per 48 clocks (doc/plan.rst,
@@ -65,8 +67,8 @@ placement figures from run P2 (runs/README.rst).
 | Flops behind clock gates | at least 92% | 99.7% | scripts/gating_share.py on synthesis, 151aa55 |
 | SLVT share of cells | at most 28% | 14.0% | scripts/vt_share.py on P2 |
 | History read latency | at most 5 clocks | 3 | scripts/history_latency.py on P2 |
-| Idle power / full load | at most 15% | 3.2% (estimate) | scripts/power_ratio.py on P2, no parasitics |
-| Quarter-load power / full load | at most 40% | 45.3% (estimate, open) | scripts/power_ratio.py on P2, no parasitics |
+| Idle power / full load | at most 15% | 4.0% (estimate) | scripts/power_ratio.py on the synthesized netlist, 16f8a68 |
+| Quarter-load power / full load | at most 40% | 36.7% (estimate; 45.3% on P2 before the fix) | scripts/power_ratio.py on the synthesized netlist, 16f8a68 |
 | Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | - |
 
 ## Use
