@@ -30,8 +30,6 @@ not done yet.
 
 Open items:
 
-- Mutants: 24 of 30 caught against a bar of 26 (signoff/pending). The six
-  survivors were shown by analysis to change nothing at the ports.
 - Quarter-load power: the first placed design (P2) was estimated at 45.3%
   of full load against 40%. Lane column gates and operand isolation
   (commit 16f8a68, runs/e1_quarter_power.rst) bring the estimate on the
@@ -52,10 +50,10 @@ placement figures from run P2 (runs/README.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clocks per 32 calls | at most 1,536 | 1,462 | signoff bench, 151aa55 |
-| Bench runs | all pass | 10 of 10 | signoff bench, 151aa55 |
-| Line and branch coverage | at least 90% | 98.9% and 98.2% | signoff coverage, 8dbd532 |
-| Mutants caught (all, control) | 85%, 70% | 80% (open), 100% | signoff mutants, 8dbd532 |
+| Core clocks per 32 calls | at most 1,536 | 1,462 | signoff bench, 16f8a68 |
+| Bench runs | all pass | 10 of 10 | signoff bench, 16f8a68 |
+| Line and branch coverage | at least 90% | 98.9% and 98.3% | signoff coverage, 16f8a68 |
+| Mutants caught (all, control) | 85%, 70% | 86.7% (26 of 30), 100% | signoff mutants, 16f8a68 |
 | Reference model tests | all pass | 126 of 126 | pytest, 8dbd532 |
 | Cells after first synthesis | at most 100,000 (planned 50,000) | 77,373 | S1, 151aa55 |
 | Setup slack, func, SS, placed | about -47 ps or better | +38.0 ps after detailed placement (ideal clocks) | P2, 48e7bb0 |
