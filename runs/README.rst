@@ -24,4 +24,6 @@ file named in the last column.
                        placement
    P2      48e7bb0     detailed     +38.0       0           -          -         -      15,624      p1_p2_placement.rst
                        placement
+   P3      d06610b     global       not         not         -          -         -      15,738      p3_power_rtl.rst
+                       placement    measured    measured
    ======  ==========  ===========  ==========  ==========  =========  ========  =====  ==========  ====================

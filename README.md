@@ -24,7 +24,9 @@ It is made by `make picture` (scripts/layout_picture.tcl).
 
 The RTL, the reference model and the testbench are complete, and every
 bench run passes. The flow runs through detailed placement on the designed
-floorplan, and the placement, floorplan and scan checks pass. The design is
+floorplan (run P2), and after the last RTL change (commit 16f8a68) it still
+passes the placement, floorplan and scan checks through global placement
+(run P3); the slack of P3 was not measured. The design is
 **not signed off**: clock tree, routing, GDS and the full sign-off run are
 not done yet.
 
@@ -57,7 +59,7 @@ placement figures from run P2 (runs/README.rst).
 | Reference model tests | all pass | 126 of 126 | pytest, 8dbd532 |
 | Cells after first synthesis | at most 100,000 (planned 50,000) | 77,373 | S1, 151aa55 |
 | Setup slack, func, SS, placed | about -47 ps or better | +38.0 ps after detailed placement (ideal clocks) | P2, 48e7bb0 |
-| Utilization at floorplan | 52% | 52.4% | P2, 48e7bb0 |
+| Utilization at floorplan | 52% | 52.4% (52.9% after the power change) | P2, 48e7bb0 (P3, d06610b) |
 | Die aspect, long side west to east | 1.4:1 | 1.400 (205.63 x 146.88 um) | P2, 48e7bb0 |
 | Pins on their edges | all | 225 of 225 | P2, 48e7bb0 |
 | M7 bands | 3 of a ninth of the core | 3 of 22.37 um | P2, 48e7bb0 |
