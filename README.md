@@ -86,7 +86,9 @@ The test command is:
 It runs the model tests, `signoff run signoff/jauja_bc.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement,
 `signoff run --early` on the placed database and the floorplan check.
-`.ci/run` installs what it needs and calls it.
+`.ci/run` installs what it needs and calls it. From an empty build folder
+it took about 55 minutes here, most of it in synthesis and global
+placement of the 78,000 cells.
 
 Other targets: `make cases` regenerates tests/cases/ from the model,
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
