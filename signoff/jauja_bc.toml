@@ -48,6 +48,47 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
 # ------------------------------------------------------------------------------
+# Clock-domain crossings (doc/plan.rst, sections 5.1 and 5.2)
+# ------------------------------------------------------------------------------
+
+# The register-port handshake: a level request from cfg_clk to core_clk and
+# a level acknowledge back, each on a two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.request_q", "u_register_port.core_ack_q"]
+reason = "four-phase request and acknowledge levels of the register port"
+
+# Each reset port reaches only its reset synchronizer, which asserts at once
+# and releases through two flops.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.release_meta", "u_core_reset.release_sync"]
+reason = "asynchronous assertion, synchronous release on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_reset.release_meta", "u_cfg_reset.release_sync"]
+reason = "asynchronous assertion, synchronous release on cfg_clk"
+
+# The command (address, write flag, write data) is held in cfg_clk registers
+# from the request until the acknowledge returns; the core samples it only
+# under the synchronized request.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.access_addr", "u_register_port.access_we", "u_register_port.access_wdata"]
+reason = "command held while the request is raised, sampled under the synchronized request"
+
+# The read data is held in core_clk registers from the access until the next
+# request; cfg_clk samples it only under the synchronized acknowledge.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.read_hold"]
+to     = ["u_register_port.cfg_rdata"]
+reason = "read data held until the next request, sampled under the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
