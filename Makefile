@@ -8,10 +8,12 @@ NUM_CORES   ?= 4
 PYTHON      ?= python3
 OPENROAD    ?= openroad
 
-# DFFHQx4 has no scan twin. The platform sets this list after the design
-# configuration, so it is given here on the command line. Scan flops stay
-# usable, so that repair can size them after the swap.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+# The platform's list, given here on the command line since the platform sets
+# it after the design configuration. DFFHQx4 has no scan twin. Scan flops stay
+# usable, so that repair can size them after the swap, and so do the HB delay
+# cells, which hold repair needs far fewer of than buffers.
+DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* I*xp*_ASAP7* N*xp*_ASAP7* \
+            M*xp*_ASAP7* X*xp*_ASAP7* HA*xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
 ORFS := $(MAKE) --no-print-directory -C $(BUILD_DIR) -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \

@@ -103,10 +103,10 @@ set_output_delay {*}$cfg_outside  -max 375 $scan_cfg_outputs
 set_output_delay {*}$cfg_outside  -min 0   $scan_cfg_outputs
 
 if {$scan_en_free} {
-  # Flow only: scan_en is launched on core_clk, so its paths into cfg_clk
-  # registers are a crossing and get the crossing bound.
-  set_max_delay -ignore_clock_latency 938 -from [get_ports scan_en] -to [get_clocks cfg_clk]
-  # Flow only: no hold relation between core_clk and cfg_clk on that crossing.
+  # Flow only: scan_en switches at the shift rate, where sign-off times its
+  # setup, so here only its hold paths are repaired.
+  set_false_path -setup -from [get_ports scan_en]
+  # Flow only: its core_clk launch has no hold relation to cfg_clk registers.
   set_false_path -hold -from [get_ports scan_en] -to [get_clocks cfg_clk]
 }
 

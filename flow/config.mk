@@ -13,9 +13,9 @@ export PLATFORM        = asap7
 # Design and constraints
 # ------------------------------------------------------------------------------
 
-export VERILOG_FILES      = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE           = $(PROJECT_DIR)/constraints/jauja_bc_flow.sdc
+export VERILOG_FILES          = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND     = slang
+export SDC_FILE               = $(PROJECT_DIR)/constraints/jauja_bc_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 938
 
 # Read again after the scan swap and after the tree, when SDC_FILE is gone
@@ -43,8 +43,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# DFFHQx4 has no scan twin, so it goes into DONT_USE_CELLS on the make command
-# line (the platform overwrites the variable here).
+# DONT_USE_CELLS is set on the make command line (see the Makefile), since the
+# platform overwrites it here.
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1
@@ -58,22 +58,21 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export DIE_AREA  = 0 0 205.632 146.880
 export CORE_AREA = 2.160 2.160 203.472 144.720
 
-export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
-export MACRO_PLACE_HALO   = 1 1
-export MACRO_ROWS_HALO_X  = 1.08
-export MACRO_ROWS_HALO_Y  = 1.08
-export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
-export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 1.08
+export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 
 # ------------------------------------------------------------------------------
 # Placement and scan
 # ------------------------------------------------------------------------------
 
-export PLACE_DENSITY        = 0.62
+export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
-export SCAN_MAX_LENGTH      = 500
+export SCAN_MAX_LENGTH       = 500
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -83,7 +82,7 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ------------------------------------------------------------------------------

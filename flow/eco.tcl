@@ -18,11 +18,10 @@ file mkdir $::env(ECO_RESULTS_DIR)
 # Parasitics of the routed layout
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_RESULTS_DIR)/7_eco_start.spef
+# The final report's extraction is read at both corners. Extracting here
+# would drop the router's patches from the database that is routed again.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_RESULTS_DIR)/7_eco_start.spef
+  read_spef -corner $corner $results/6_final.spef
 }
 set_propagated_clock [all_clocks]
 
@@ -53,10 +52,11 @@ proc net_pins {} {
 }
 
 set before [net_pins]
+# Names, since repair may delete some of these instances
 set unchanged {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend unchanged $inst
+    lappend unchanged [list [$inst getName] [$inst getMaster]]
   }
 }
 
@@ -68,16 +68,18 @@ repair_timing_helper -setup
 repair_timing_helper -hold
 
 # Only new and resized cells move in legalization
-foreach inst $unchanged {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+set locked {}
+foreach entry $unchanged {
+  lassign $entry name master
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getMaster] eq $master} {
     $inst setPlacementStatus LOCKED
+    lappend locked $name
   }
 }
 detailed_placement
-foreach inst $unchanged {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach name $locked {
+  [$block findInst $name] setPlacementStatus PLACED
 }
 check_placement -verbose
 
@@ -86,19 +88,26 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 
 set after [net_pins]
-set rerouted 0
+set rerouted [dict create]
 dict for {name terms} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr rerouted
+    dict set rerouted $name 1
   }
 }
-puts "ECO nets to reroute: $rerouted"
+puts "ECO nets to reroute: [dict size $rerouted]"
 
+# Guides are kept for the rerouted nets alone, so that the router leaves the
+# wires of every other net as they are.
 global_route -end_incremental
+foreach net [$block getNets] {
+  if {![dict exists $rerouted [$net getName]]} {
+    $net clearGuides
+  }
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

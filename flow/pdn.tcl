@@ -20,16 +20,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.2   -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.2   -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.2   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.2   -pitch 10.8 -offset 2.0
 
 # M7 straps between the bands
 set block       [ord::get_db_block]
 set core        [ord::get_db_core]
 set dbu         [$block getDbUnitsPerMicron]
-set m7_pitch    10.8
+set m7_pitch    5.4
 set m7_margin   0.6
 set gap_left    [$core xMin]
 set band_edges  {}

@@ -13,63 +13,103 @@ proc net_driver {net} {
   return NULL
 }
 
-# The net above the clock buffers and inverters of the tree
-proc tree_root {net} {
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
+# The clock port above a net, through buffers, inverters and clock gates
+proc clock_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set inst [[net_driver $net] getInst]
+    set from [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $from] getNet]
   }
+  return [[lindex [$net getBTerms] 0] getName]
 }
 
-# ------------------------------------------------------------------------------
-# SRAM clock pins on the nearest leaf of their own tree
-# ------------------------------------------------------------------------------
-
-set leaves [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock]} {
-    continue
-  }
-  set clock_net [[$inst findITerm CLK] getNet]
-  if {$clock_net eq "NULL"} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  dict lappend leaves [[tree_root $clock_net] getName] [list $x $y [$clock_net getName]]
-}
-
-dict for {name root_name} $::sram_clock_nets {
-  set inst      [$block findInst $name]
-  set clock_pin [$inst findITerm clk]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set best_net  $root_name
-  set best      Inf
-  if {[dict exists $leaves $root_name]} {
-    foreach leaf [dict get $leaves $root_name] {
-      lassign $leaf x y net_name
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best} {
-        set best $distance
-        set best_net $net_name
+# Nets below a net through buffers and inverter pairs, with their drivers
+proc tree_nets {net} {
+  set found {}
+  set pending [list [list $net 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net inverted
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
       }
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} {
+        continue
+      }
+      set parity [expr {$inverted ^ [string match INV* [[$inst getMaster] getName]]}]
+      if {!$parity} {
+        lappend found $output
+      }
+      lappend pending [list [$output getNet] $parity]
     }
-  } else {
-    puts "Warning: no register shares the clock of $name, which stays on $root_name"
   }
-  $clock_pin connect [$block findNet $best_net]
-  puts "SRAM $name clocked from $best_net"
+  return $found
 }
 
 # ------------------------------------------------------------------------------
-# Port budgets from the built tree, then repair
+# Port budgets from the built tree
 # ------------------------------------------------------------------------------
 
 set ::clock_tree_built 1
 source $::env(JBC_SDC_FILE)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins a little ahead of the registers
+# ------------------------------------------------------------------------------
+
+# Each SRAM joins a net of its own tree near its clock pin, the one whose
+# clock arrives nearest to 80 ps ahead of the mean register at the slow
+# corner. The SRAM inputs then keep their 50 ps of hold without buffers, at
+# the cost of some setup on paths that start in the channel next to them.
+# The search widens until a net of the tree lies in reach.
+set lead 80
+
+dict for {name root_name} $::sram_clock_nets {
+  set clock_pin [[$block findInst $name] findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set root    [$block findNet $root_name]
+  set clock   [clock_port $root]
+  set target  [expr {[mean_clock_arrival $clock slow] - $lead}]
+  set dbu     [$block getDbUnitsPerMicron]
+
+  set candidates {}
+  foreach output [tree_nets $root] {
+    set pin [get_pins [[$output getInst] getName]/Y]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $arrival $clock slow]} {
+      lassign [[$output getInst] getLocation] x y
+      lappend candidates [list [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}] \
+        [sta::time_sta_ui [dict get $arrival $clock slow]] [$output getNet]]
+    }
+  }
+
+  set best_net  $root
+  set best_time 0
+  foreach reach {25 50 100 200 1e9} {
+    set best_miss Inf
+    foreach candidate $candidates {
+      lassign $candidate distance time net
+      if {$distance <= $reach && abs($time - $target) < $best_miss} {
+        set best_miss [expr {abs($time - $target)}]
+        set best_net  $net
+        set best_time $time
+      }
+    }
+    if {$best_miss < Inf} {
+      break
+    }
+  }
+  $clock_pin connect $best_net
+  puts [format "SRAM %s on %s, %.0f ps for a target of %.0f ps" $name [$best_net getName] $best_time $target]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
 repair_timing_helper

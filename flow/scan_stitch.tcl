@@ -3,9 +3,10 @@
 # ==============================================================================
 
 # Chain 0 takes the cfg_clk registers, chains 1 and up share the core_clk
-# registers in equal parts. Registers are ordered along serpentine columns, so
-# each chain covers one area of the core. A synchronizer's first stage is
-# followed by its own second stage, and no chain ends on a first stage.
+# registers in equal parts. Registers are ordered by gated clock net, and
+# along serpentine columns within each net and between nets. A
+# synchronizer's first stage is followed by its own second stage, and no
+# chain ends on a first stage.
 
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
@@ -133,25 +134,23 @@ dict for {name root} $domain {
 set paired [dict values $second_stage]
 
 # ------------------------------------------------------------------------------
-# Serpentine order of the units of each domain
+# Order of the units of each domain
 # ------------------------------------------------------------------------------
 
-proc serpentine {units column} {
+# Items {x y item} along serpentine columns
+proc serpentine {items column} {
   set keyed {}
-  foreach unit $units {
-    lassign [[[ord::get_db_block] findInst [lindex $unit 0]] getLocation] x y
-    set band [expr {$x / $column}]
-    set along [expr {$band % 2 ? -$y : $y}]
-    lappend keyed [list $band $along $unit]
+  foreach entry $items {
+    lassign $entry x y item
+    set band [expr {int($x) / $column}]
+    lappend keyed [list $band [expr {$band % 2 ? -$y : $y}] $item]
   }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered {*}[lindex $entry 2]
-  }
-  return $ordered
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 }
 
-set units [dict create]
+# Flops on one gated clock net stay together, so that neighbours in a chain
+# mostly share a branch of the tree and its skew.
+set groups [dict create]
 dict for {name root} $domain {
   if {$name in $paired} {
     continue
@@ -160,7 +159,29 @@ dict for {name root} $domain {
   if {[dict exists $second_stage $name]} {
     lappend unit [dict get $second_stage $name]
   }
-  dict lappend units $root $unit
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set gate [[[$inst findITerm CLK] getNet] getName]
+  dict lappend groups [list $root $gate] [list $x $y $unit]
+}
+
+set orders [dict create]
+foreach root [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]] {
+  set centres {}
+  dict for {key items} $groups {
+    if {[lindex $key 0] eq $root} {
+      set x [tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]]
+      set y [tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]]
+      lappend centres [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}] $key]
+    }
+  }
+  set order {}
+  foreach key [serpentine $centres $column] {
+    foreach unit [serpentine [dict get $groups $key] $column] {
+      lappend order {*}$unit
+    }
+  }
+  dict set orders $root $order
 }
 
 set chain_count 0
@@ -168,10 +189,6 @@ while {[$block findBTerm scan_in\[$chain_count\]] ne "NULL"} {
   incr chain_count
 }
 
-set orders [dict create]
-foreach root [dict keys $units] {
-  dict set orders $root [serpentine [dict get $units $root] $column]
-}
 foreach root [dict keys $orders] {
   if {$root ni {core_clk cfg_clk}} {
     error "scan flops clocked from '$root'"
@@ -219,7 +236,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach name $order {
     set inst [$block findInst $name]
     [$inst findITerm SI] connect $previous
-    set previous [[$inst findITerm QN] getNet]
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block ${name}_scan]
+    }
+    set previous [$output getNet]
     puts $report "$chain $name"
   }
 
