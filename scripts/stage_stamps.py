@@ -32,8 +32,14 @@ STAGES = [
 ]
 
 
+# Scripts of the ECO round, which 'make eco' always runs anew on the final
+# database: they belong to no stage above
+AFTER_FLOW = ["flow/eco.tcl", "flow/port_clocks.tcl"]
+
+
 def stage_files():
     named = {path for _, _, patterns in STAGES for pattern in patterns for path in ROOT.glob(pattern)}
+    named |= {ROOT / name for name in AFTER_FLOW}
     spare = sorted(path for path in (ROOT / "flow").glob("*") if path.is_file() and path not in named)
     for number, output, patterns in STAGES:
         files = sorted({path for pattern in patterns for path in ROOT.glob(pattern)})

@@ -25,10 +25,21 @@ step() {
 }
 
 # A verdict of SIGNOFF PASS, OPEN or PARTIAL exits 0, FAIL and ERROR do not.
+# The function checks (4 threads) run beside placement (8 threads); their
+# log is printed when both have ended.
+mkdir -p build
+function_log=build/test_all_function.log
+rm -f "$function_log" "$function_log.rc"
+( signoff run signoff/jauja_bc.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out build/signoff/ci_function >"$function_log" 2>&1; echo $? >"$function_log.rc" ) &
+function_pid=$!
+
 step model       python3 -m pytest -q model
-step function    signoff run signoff/jauja_bc.toml --only lock,design,bench,coverage,mutants -j 4 \
-                   --out build/signoff/ci_function
 step place       make --no-print-directory place NUM_CORES=8
+
+wait "$function_pid"
+cat "$function_log"
+step function    test "$(cat "$function_log.rc" 2>/dev/null)" = 0
 step early       signoff run signoff/jauja_bc.toml --early "$results/3_3_place_gp.odb" \
                    --out build/signoff/ci_early
 

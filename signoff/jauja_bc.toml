@@ -10,10 +10,15 @@ patience = 3
 # Built files
 # ------------------------------------------------------------------------------
 
+# The flow variant judged: base, or eco after the repair round on the
+# routed database (signoff run ... -D variant=eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/jauja_bc/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/jauja_bc/base/6_final.odb"
-gds   = "build/flow/results/asap7/jauja_bc/base/6_final.gds"
+odb   = "build/flow/results/asap7/jauja_bc/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/jauja_bc/$variant/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
