@@ -73,10 +73,14 @@ gds: route
 	$(ORFS) finish
 	$(STAMPS) record
 
-# Repair round on the routed database, finished as the flow variant eco
+# Repair round on the routed database, finished as the flow variant eco.
+# Port registers further than PORT_SKEW_PS from the mean clock arrival are
+# moved first (flow/port_clocks.tcl); sign-off allows 30 ps or 5% of the
+# period, and the margin is for the rerouted clock wires.
+PORT_SKEW_PS ?= 25
 eco: gds
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	  ECO_RESULTS_DIR=$(BUILD_DIR)/results/asap7/jauja_bc/eco
+	  ECO_RESULTS_DIR=$(BUILD_DIR)/results/asap7/jauja_bc/eco JBC_PORT_SKEW_PS=$(PORT_SKEW_PS)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Restart from a stage whose scripts or settings changed

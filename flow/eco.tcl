@@ -64,6 +64,11 @@ remove_fillers
 source [file join [file dirname [info script]] pre_global_route.tcl]
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Port registers near the mean clock arrival, on the extracted parasitics
+source [file join [file dirname [info script]] port_clocks.tcl]
+::jbc::port_clocks $::env(JBC_PORT_SKEW_PS) {core_clk cfg_clk core_rst_n cfg_rst_n scan_en}
+
 repair_timing_helper -setup
 repair_timing_helper -hold
 
