@@ -10,8 +10,9 @@
 # ::jbc::port_clocks moves the clock pin of each such register to the net of
 # its own tree branch (the same clock gate, the same polarity) whose
 # arrival, at both corners, lies nearest to the mean; a register that is
-# early and finds no later net gets delay buffers on its clock pin. Clock
-# gates and macros are left where they are. Sourced by the post-tree hook ahead of repair and
+# early and finds no later net gets delay buffers on its clock pin, and a
+# clock gate whose late port registers find no earlier net in its branch
+# gets its own clock from an earlier net. Macros are left where they are. Sourced by the post-tree hook ahead of repair and
 # by the ECO round.
 
 namespace eval ::jbc {
@@ -105,6 +106,11 @@ proc ::jbc::clock_buffer {clock_pin x y} {
   return $buffer
 }
 
+# Timer pin of a clock gate's clock input, from the database name
+proc ::jbc::gate_clock_pin {name} {
+  return [get_pins "[string map {\\ {}} $name]/CLK"]
+}
+
 # STA pin of the cell that drives a net; none for a net driven by a port,
 # whose only load in a built tree is the first buffer
 proc ::jbc::net_source {net} {
@@ -155,6 +161,9 @@ proc ::jbc::port_clocks {limit skip} {
   set branches [dict create]
   set early {}
   set moves {}
+  set survey {}
+  set gate_late [dict create]
+  set late_gates [dict create]
   set moved 0
   set left  0
 
@@ -190,9 +199,31 @@ proc ::jbc::port_clocks {limit skip} {
     if {$miss <= $limit} {
       continue
     }
+    lassign [::jbc::branch_root [$clock_pin getNet]] root parity
+    set gate [::jbc::driver $root]
+    set gate_name {}
+    if {$slow - $mean_slow > $limit && $gate ne "NULL" \
+          && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
+      set gate_name [[$gate getInst] getName]
+      dict lappend gate_late $gate_name [expr {$slow - $mean_slow}]
+    }
+    lappend survey [list $name $port $inst $clock_pin $sta_pin $clock $slow $fast $mean_slow $mean_fast $miss \
+                      $root $parity $gate_name]
+  }
+
+  # A clock gate with four or more late port registers (a port bundle) moves
+  # as a whole: its own clock pin takes an earlier net, below. Registers of
+  # other gates and of no gate move one by one.
+  foreach entry $survey {
+    lassign $entry name port inst clock_pin sta_pin clock slow fast mean_slow mean_fast miss root parity gate_name
+    if {$gate_name ne {} && [llength [dict get $gate_late $gate_name]] >= 4} {
+      dict lappend late_gates $gate_name [expr {$slow - $mean_slow}]
+      puts [format "Port register %s (%s): %+.0f / %+.0f ps from the mean, moves with gate %s" $name $port \
+              [expr {$slow - $mean_slow}] [expr {$fast - $mean_fast}] $gate_name]
+      continue
+    }
 
     # Nets of the same branch and polarity, timed once for each branch
-    lassign [::jbc::branch_root [$clock_pin getNet]] root parity
     set key "[$root getName] $parity $clock"
     if {![dict exists $branches $key]} {
       set timed {}
@@ -271,6 +302,55 @@ proc ::jbc::port_clocks {limit skip} {
 
   if {[llength $early]} {
     global_connect
+  }
+
+  # A clock gate whose late port registers find no earlier net of its
+  # branch has its own clock pin moved to an earlier net of the branch
+  # above it, by the smallest lateness of those registers, so that no
+  # register of the gate ends early. Its enable check loses that time.
+  dict for {gate_name lateness} $late_gates {
+    set gate      [$block findInst $gate_name]
+    set gate_pin  [$gate findITerm CLK]
+    set shift     [tcl::mathfunc::min {*}$lateness]
+    set gate_sta  [::jbc::gate_clock_pin $gate_name]
+    set clock     [get_full_name [lindex [get_property $gate_sta clocks] 0]]
+    lassign [::jbc::arrival $gate_sta $clock] gate_slow gate_fast
+    set target    [expr {$gate_slow - $shift}]
+    lassign [::jbc::branch_root [$gate_pin getNet]] root parity
+    lassign [$gate getLocation] x y
+    set best {}
+    foreach reach {20 40 80} {
+      foreach entry [::jbc::branch_nets $root] {
+        lassign $entry net net_parity
+        set source [::jbc::net_source $net]
+        if {$net_parity != $parity || $source eq {} || $net eq [$gate_pin getNet]} {
+          continue
+        }
+        lassign [[[::jbc::driver $net] getInst] getLocation] nx ny
+        if {(abs($nx - $x) + abs($ny - $y)) / double($dbu) > $reach} {
+          continue
+        }
+        set times [::jbc::arrival $source $clock]
+        if {$times eq {}} {
+          continue
+        }
+        set miss [expr {abs([lindex $times 0] - $target)}]
+        if {$best eq {} || $miss < [lindex $best 0]} {
+          set best [list $miss $net [lindex $times 0]]
+        }
+      }
+      if {$best ne {} && [lindex $best 0] <= 10} {
+        break
+      }
+    }
+    if {$best eq {} || [lindex $best 2] >= $gate_slow - 10} {
+      puts [format "Clock gate %s stays: its port registers are %.0f ps late or more" $gate_name $shift]
+      continue
+    }
+    lassign $best miss net net_slow
+    lappend moves [list $gate_pin $net]
+    puts [format "Clock gate %s: clock %.0f ps earlier, from %s to %s" $gate_name [expr {$gate_slow - $net_slow}] \
+            [[$gate_pin getNet] getName] [$net getName]]
   }
 
   foreach entry $moves {
