@@ -502,12 +502,42 @@ M9 carry only power.
 7.4 Power grid
 --------------
 
-The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps, with
-the block's supply pins on M9. M6 and M8 are both horizontal, so they are
-joined through M7 by via stacks where M8 straps lie over M6 straps, and
-every M7 shape of the grid stays outside the reserved bands. The static
-drop limit is 3% per rail, with each 256x64 SRAM taken at 3 mW and each
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps between the
+reserved bands, and M8 and M9 straps, with the block's supply pins on M9.
+M6 and M8 are both horizontal, so they are joined through the M7 straps,
+which stand in the four gaps outside the bands, so that every M7 shape of
+the grid stays outside them. Each SRAM gets M5 straps of its own that
+cross its M4 supply bars and meet the M6 straps above. The static drop
+limit is 3% per rail, with each 256x64 SRAM taken at 3 mW and each
 256x128 SRAM at 5 mW.
+
+.. table:: Power straps (flow/pdn.tcl)
+
+   =====  ==========  ==========  ========  ====================
+   Layer  Direction   Width (um)  Pitch     Note
+   =====  ==========  ==========  ========  ====================
+   M1     horizontal  0.018       0.54 um   rails
+   M2     horizontal  0.018       0.54 um   rails
+   M5     vertical    0.12        2.7 um    VDD and VSS pairs
+   M6     horizontal  0.288       5.4 um
+   M7     vertical    0.544       5.4 um    outside the bands
+   M8     horizontal  1.6         10.8 um
+   M9     vertical    1.6         10.8 um   supply pins
+   =====  ==========  ==========  ========  ====================
+
+Via arrays between M6 and M7 and between M7 and M8 use a cut pitch of
+0.08 um, and between M8 and M9 0.114 um, for the spacing rules of those
+cut layers.
+
+7.5 Outline at RTL freeze
+-------------------------
+
+The RTL is frozen at commit 16f8a68. The die is 205.632 x 146.880 um
+(30,203 um2, aspect 1.400) and the core 201.312 x 142.560 um (28,699 um2),
+2.16 um inside the die on every side. With the netlist of that RTL the
+cells and macros fill 52.9% of the core at floorplan (run P3) and 57% of it
+after the clock tree and repair (run R1, the flow's own figure). Later
+RTL changes need a reason from a report, a review or a failing test.
 
 8. Array size
 =============

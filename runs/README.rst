@@ -14,16 +14,34 @@ file named in the last column.
 
 .. table:: Flow runs
 
-   ======  ==========  ===========  ==========  ==========  =========  ========  =====  ==========  ====================
-   Run     Commit      Stage        WNS (ps)    TNS (ns)    Hold (ps)  Overflow  DRC    Area (um2)  Record
-   ======  ==========  ===========  ==========  ==========  =========  ========  =====  ==========  ====================
-   S1      151aa55     synthesis    -           -           -          -         -      14,923      s1_array_size.rst
-   P1      6aa6c18     global       -80.3       -0.35       -          -         -      15,622      p1_p2_placement.rst
+   ======  ==========  ============  ============  ============  =========  ========  =======  ==========  =======================
+   Run     Commit      Stage         WNS (ps)      TNS (ns)      Hold (ps)  Overflow  DRC      Area (um2)  Record
+   ======  ==========  ============  ============  ============  =========  ========  =======  ==========  =======================
+   S1      151aa55     synthesis     -             -             -          -         -        14,923      s1_array_size.rst
+   P1      6aa6c18     global        -80.3         -0.35         -          -         -        15,622      p1_p2_placement.rst
                        placement
-   P2      48e7bb0     global       -6.4        -0.006      -          -         -      15,614      p1_p2_placement.rst
+   P2      48e7bb0     global        -6.4          -0.006        -          -         -        15,614      p1_p2_placement.rst
                        placement
-   P2      48e7bb0     detailed     +38.0       0           -          -         -      15,624      p1_p2_placement.rst
+   P2      48e7bb0     detailed      +38.0         0             -          -         -        15,624      p1_p2_placement.rst
                        placement
-   P3      d06610b     global       not         not         -          -         -      15,738      p3_power_rtl.rst
-                       placement    measured    measured
-   ======  ==========  ===========  ==========  ==========  =========  ========  =====  ==========  ====================
+   P3      d06610b     global        not measured  not measured  -          -         -        15,738      p3_power_rtl.rst
+                       placement
+   C1a     b9bd5a2     clock tree    -             -             -          -         -        -           c1_clock_tree_trial.rst
+                       (failed)
+   C1b     b9bd5a2     global route  -4.9          -0.005        +9.7       0         -        16,271      c1_clock_tree_trial.rst
+   C1b     b9bd5a2     detailed      -             -             -          -         21,964   -           c1_clock_tree_trial.rst
+                       route, 1st
+                       pass
+   R1      c8cf92a     clock tree    -0.6          -0.001        -4.6       -         -        16,200      r1_first_route.rst
+   R1      c8cf92a     global route  +0.3          0             +10.1      0         -        16,386      r1_first_route.rst
+   R1      c8cf92a     detailed      -             -             -          -         19,960   -           r1_first_route.rst
+                       route, 1st
+                       pass
+   ======  ==========  ============  ============  ============  =========  ========  =======  ==========  =======================
+
+C1 ran on the RTL before the power change (b9bd5a2) with flow settings
+that were not committed then; its figures decided the settings of
+c8cf92a. R1 runs the frozen RTL (16f8a68) with the flow of c8cf92a. From
+C1 on, slack is the flow's own report (flow SDC, worst corner, estimated
+parasitics), and the DRC column counts the detailed router's violations
+after the named pass.

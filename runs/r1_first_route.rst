@@ -1,0 +1,152 @@
+.. ============================================================================
+.. r1_first_route.rst : first run of the frozen RTL into detailed routing
+.. ============================================================================
+
+=============================================
+R1: the frozen RTL from synthesis to routing
+=============================================
+
+1. Run
+======
+
+R1 built the RTL of commit 16f8a68 (the RTL freeze) with the flow of
+commit c8cf92a, from synthesis through placement, the clock tree and
+global routing into detailed routing, with 8 threads (``make gds
+NUM_CORES=8`` from an empty build folder). Slack figures come from the
+flow's own reports: the flow SDC (scan_en free), both corners, the worst
+of them, with estimated parasitics. They are not sign-off figures.
+
+2. Results by stage
+===================
+
+.. table:: R1 by stage (flow reports)
+
+   =======================  ===========  ===========  ===========  ===========
+   Figure                   Detailed     Clock tree   Global       Detailed
+                            placement    and repair   route        route
+   =======================  ===========  ===========  ===========  ===========
+   Setup WNS (ps)           +64.8        -0.6         +0.3         -
+   Setup TNS (ps)           0            -0.8         0            -
+   Hold WNS (ps)            -            -4.6         +10.1        -
+   Hold buffers             -            29           76           -
+   Design area (um2)        15,728       16,200       16,386       -
+   Utilization              55%          56%          57%          -
+   Overflow                 -            -            0            -
+   Router violations        -            -            -            19,960
+                                                                   after the
+                                                                   first pass
+   Elapsed (min)            26 (global)  10           19           see below
+   =======================  ===========  ===========  ===========  ===========
+
+Synthesis took 7 minutes, global placement 26 and the rest of placement
+10. Global placement reports 52.8% effective utilization at the floorplan.
+The placement and floorplan checks pass on the globally placed database
+(20 chains of at most 435 flops, 8,333 scan flops, all macros legal, both
+supplies connected).
+
+3. Clock tree
+=============
+
+Each SRAM clock pin joined the tree net nearest 80 ps ahead of the mean
+register arrival (target 537 ps at SS); the six pins landed between 477
+and 589 ps. Hold repair after the tree needed 29 buffers; one endpoint,
+``g_requant[1].u_requant/selected_sum[23]``, stayed at -4.6 ps, because
+its setup path is critical too. The tool's own lines::
+
+    [INFO RSZ-0046] Found 1721 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 29 hold buffers.
+    worst slack max -0.55
+    worst slack min -4.63
+
+Setup repair started from -160.5 ps at the enable of a requantizer stage
+gate (``g_requant[2].u_requant/g_stage_gate[2].u_gate/u_icg/ENA``) and
+ended at -0.6 ps.
+
+4. Global route
+===============
+
+The first run with the larger M2 and M3 reserve (0.60 and 0.35) moved
+demand off M2: 154,603 against 194,697 in run C1, at zero overflow.
+
+.. table:: Global-route usage (tool's final congestion report)
+
+   =====  ==========  ==========
+   Layer  Usage       Overflow
+   =====  ==========  ==========
+   M2     50.0%       0
+   M3     30.6%       0
+   M4     30.7%       0
+   M5     7.7%        0
+   M6     14.3%       0
+   M7     0.6%        0
+   =====  ==========  ==========
+
+Repair after global route started from -43.3 ps at the call egress output
+gate's enable (``u_call_egress/u_output_gate/u_icg/ENA``) and ended at
++0.3 ps; hold ended at +10.1 ps with 76 buffers.
+
+5. Detailed route
+=================
+
+Pin access took 8 minutes. The first pass took 67 minutes at 8 threads
+(8 h 17 min of CPU time, 25 GB of memory at its peak) and left 19,960
+violations (21,964 in C1), most of them on M2 and M3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    276      0    153      0
+    EOL                  0    683      0    110      0    108      0      5
+    Metal Spacing       95    315      0   1639      0    431      0     98
+    Recheck             16   4628      0   2946      0    745      0     75
+    Short                0    994     32    301     22    289     19     81
+    eolKeepOut           0   4914      0    415      0    486      0     15
+
+The second pass ran at about 9 minutes for each tenth of the die, so that
+the two full passes alone take about two and a half hours. Detailed
+routing did not end within this session's landing time, so R1 has no
+routed database, GDS or sign-off run yet.
+
+Diagnosis, from what was read (not yet tested by a run): the router's
+work is dominated by M2 and M3 around pin access. The grid adds a via
+stack from M2 to M5 at every crossing of an M2 rail with an M5 strap,
+and the M5 straps stand at 2.7 um, twice the platform's density, chosen
+for the static drop (an experiment on an earlier routed trial gave a
+worst drop of 17% with straps at 5.4 um and 4.3% at 2.7 um, both against
+3%). Those stacks block M3 and M4 tracks next to every rail. The next
+runs weigh the drop against the router's time: straps at 5.4 um with the
+drop measured by sign-off, and 14 threads for detailed routing.
+
+6. Own checks on the global-routed database
+===========================================
+
+.. table:: Own checks, R1 global route (5_1_grt.odb)
+
+   =========================  ===========================  ==========
+   Check                      Figure                       Limit
+   =========================  ===========================  ==========
+   Flops behind clock gates   99.7% (8,313 of 8,337)       >= 92%
+   SLVT share of cells        16.2% (12,954 of 80,046)     <= 28%
+   History read latency       3 cycles                     <= 5
+   Scan shift simulation      20 chains, 8,333 flops, all  every chain
+                              patterns after exactly the
+                              chain length
+   =========================  ===========================  ==========
+
+7. Port register skew
+=====================
+
+A probe of the clock arrival at every port register, on this database
+with estimated global-route parasitics, found the call egress registers
+late: ``call_valid``, ``sent`` and ``skid_valid`` +70 ps at SS and +36
+ps at FF, ``call_data`` +48 to +51 ps at SS, and the first and last flops
+of several scan chains 25 to 49 ps early or late. The tree builder hangs
+``call_valid`` on a net near the root whose wire to the east pins is long,
+and the branch below the call egress output gate has two buffer levels
+below the gate. flow/port_clocks.tcl moves such registers, buffers early
+ones and gives a gate with four or more late port registers an earlier
+clock; it runs in the ECO round. Probed on this database (estimated
+parasitics, limit 25 ps), it moved 17 registers to other nets of their
+branch, gave 16 early scan-end registers one or two delay buffers (then
+-25 to -10 ps at SS), and gave the call egress output gate a clock 47 ps
+earlier and the ingress edge gate one 30 ps earlier. Setup then read
+-17.8 ps and hold -13.2 ps before repair. It has not run as a flow stage.

@@ -22,33 +22,64 @@ It is made by `make picture` (scripts/layout_picture.tcl).
 
 ## Status
 
+**RTL freeze**: the RTL is frozen at commit 16f8a68 (doc/plan.rst,
+section 7.5). The die is 205.632 x 146.880 um (30,203 um2, aspect 1.400),
+the core 201.312 x 142.560 um; the frozen netlist fills 52.9% of the core
+at floorplan (run P3) and 57% after the clock tree and repair (run R1).
+Later RTL changes need a reason from a report, a review or a failing
+test.
+
 The RTL, the reference model and the testbench are complete, and every
-bench run passes. The flow runs through detailed placement on the designed
-floorplan (run P2), and after the last RTL change (commit 16f8a68) it still
-passes the placement, floorplan and scan checks through global placement
-(run P3); the slack of P3 was not measured. The design is
-**not signed off**: clock tree, routing, GDS and the full sign-off run are
-not done yet.
+bench run passes. Run R1 took the frozen RTL with the flow of commit
+c8cf92a through synthesis, placement, the clock tree and global routing
+(zero overflow, setup +0.3 ps and hold +10.1 ps in the flow's own report)
+into detailed routing, whose first pass left 19,960 violations after 67
+minutes at 8 threads (runs/r1_first_route.rst). The design is
+**not signed off**: no routed database, GDS or full sign-off run exists
+yet.
 
-Open items:
+Closed:
 
-- Quarter-load power: the first placed design (P2) was estimated at 45.3%
-  of full load against 40%. Lane column gates and operand isolation
-  (commit 16f8a68, runs/e1_quarter_power.rst) bring the estimate on the
-  synthesized netlist from 48.1% to 36.7%. The figure on a placed and
-  routed database of the new RTL has not been measured.
-- The cell count of the first synthesis is 77,373 against the estimate of
-  50,000, and within the limit of 100,000. Three rows would come nearer
-  (61,752) but cannot give one call per 48 clocks (doc/plan.rst,
-  section 8).
-- Timing, crossings, equivalence, power, IR drop, DRC and LVS are judged
-  only by the full sign-off run, which has not been run.
+- Function: bench, coverage and mutants as in the table below.
+- Clock-domain crossings: `signoff run --only crossings` passes 9 of 9
+  items in both modes on the placed netlist of the frozen RTL (the
+  [[crossing]] entries of signoff/jauja_bc.toml).
+- Gate-level simulation, equivalence and RTL match on the placed netlist
+  of the frozen RTL: `signoff run --only gatesim` 20 of 20 items,
+  `--only equiv,rtl` 6 of 6 and 7 of 7 (11 of 25,538 compare points rest
+  on 20,000 random cycles, as the check's note says). These ran on a
+  placed database, not on the final one; the full run must repeat them.
+- The project's own checks that do not need the final database, on the
+  global-routed database of R1: gating share, SLVT share, history
+  latency and the scan shift simulation (table below).
+
+Open:
+
+- Detailed routing: the first pass of R1 took 67 minutes and the second
+  about 90; the run did not finish within this session. The likely cause,
+  read from the router's table and not yet tested, is M2 and M3 pin access
+  next to the via stacks of the dense M5 grid (runs/r1_first_route.rst,
+  section 5).
+- GDS, the ECO round and the full `signoff run` in both modes: not run.
+  Timing after routing, port register skew, electrical checks, power, IR
+  drop, DRC and LVS are therefore not judged, and signoff/pending lists
+  nothing yet.
+- Port register skew: a probe on the global-routed database found the
+  call egress registers 48 to 70 ps late at SS. flow/port_clocks.tcl,
+  run by the ECO round, addresses it; it has been probed on that database
+  only (runs/r1_first_route.rst, section 7).
+- Quarter-load power on a placed or routed database of the frozen RTL:
+  see the table (estimate).
+- The cell count is 78,000 against the estimate of 50,000, within the
+  limit of 100,000 (doc/plan.rst, section 8).
+- The test command takes about 45 minutes (aim: 20), most of it in
+  synthesis and global placement.
 
 ## Targets and results
 
 Each figure names the run that made it. Bench and function figures come
-from `signoff run --only lock,design,bench,coverage,mutants`; the
-placement figures from run P2 (runs/README.rst).
+from `signoff run --only lock,design,bench,coverage,mutants`; the flow
+figures from the runs in runs/README.rst.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -57,19 +88,22 @@ placement figures from run P2 (runs/README.rst).
 | Line and branch coverage | at least 90% | 98.9% and 98.3% | signoff coverage, 16f8a68 |
 | Mutants caught (all, control) | 85%, 70% | 86.7% (26 of 30), 100% | signoff mutants, 16f8a68 |
 | Reference model tests | all pass | 126 of 126 | pytest, 8dbd532 |
-| Cells after first synthesis | at most 100,000 (planned 50,000) | 77,373 | S1, 151aa55 |
-| Setup slack, func, SS, placed | about -47 ps or better | +38.0 ps after detailed placement (ideal clocks) | P2, 48e7bb0 |
-| Utilization at floorplan | 52% | 52.4% (52.9% after the power change) | P2, 48e7bb0 (P3, d06610b) |
-| Die aspect, long side west to east | 1.4:1 | 1.400 (205.63 x 146.88 um) | P2, 48e7bb0 |
+| Crossings | every crossing listed with its scheme | 9 of 9 items, both modes | signoff crossings on the placed netlist of 16f8a68 |
+| Gate-level runs, equivalence | pass | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | signoff on the placed netlist of 16f8a68 |
+| Cells after synthesis | at most 100,000 (planned 50,000) | 78,141 | signoff size on the synthesis of P3, d06610b (RTL of 16f8a68) |
+| Setup and hold, flow report, global route | met | +0.3 ps, +10.1 ps | R1, c8cf92a |
+| Global-route overflow | 0 | 0 | R1, c8cf92a |
+| Utilization at floorplan | 52% | 52.8% | R1, c8cf92a |
+| Die aspect, long side west to east | 1.4:1 | 1.400 (205.63 x 146.88 um) | R1, c8cf92a |
 | Pins on their edges | all | 225 of 225 | P2, 48e7bb0 |
 | M7 bands | 3 of a ninth of the core | 3 of 22.37 um | P2, 48e7bb0 |
-| Scan chains | at most 500 flops, one clock each | 20 chains, longest 434 | P2, 48e7bb0 |
-| Flops behind clock gates | at least 92% | 99.7% | scripts/gating_share.py on synthesis, 151aa55 |
-| SLVT share of cells | at most 28% | 14.0% | scripts/vt_share.py on P2 |
-| History read latency | at most 5 clocks | 3 | scripts/history_latency.py on P2 |
+| Scan chains | at most 500 flops, one clock each | 20 chains, longest 435, shift simulation passes | R1, c8cf92a |
+| Flops behind clock gates | at least 92% | 99.7% | scripts/gating_share.py on R1 global route |
+| SLVT share of cells | at most 28% | 16.2% | scripts/vt_share.py on R1 global route |
+| History read latency | at most 5 clocks | 3 | scripts/history_latency.py on R1 global route |
 | Idle power / full load | at most 15% | 4.0% (estimate) | scripts/power_ratio.py on the synthesized netlist, 16f8a68 |
 | Quarter-load power / full load | at most 40% | 36.7% (estimate; 45.3% on P2 before the fix) | scripts/power_ratio.py on the synthesized netlist, 16f8a68 |
-| Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | - |
+| Setup and hold after routing, port skew, IR drop, DRC, LVS | sign-off | not run | - |
 
 ## Use
 
@@ -84,15 +118,19 @@ The test command is:
     make test
 
 It runs the model tests, `signoff run signoff/jauja_bc.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement,
-`signoff run --early` on the placed database and the floorplan check.
-`.ci/run` installs what it needs and calls it. From an empty build folder
-it took about 55 minutes here, most of it in synthesis and global
-placement of the 78,000 cells.
+lock,design,bench,coverage,mutants` beside the flow through global
+placement with its placement and floorplan checks, and then `signoff run
+--early` on the placed database. `.ci/run` installs what it needs and
+calls it. From an empty build folder the steps one after another took
+about 55 minutes here (CI: 46 minutes), most of it in synthesis and
+global placement of the 78,000 cells; the function checks now run beside
+placement.
 
 Other targets: `make cases` regenerates tests/cases/ from the model,
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make gds` and `make eco` run the flow stages under build/flow, and
+`make gds` and `make eco` run the flow stages under build/flow (`make
+eco` is the scripted repair round on the routed database, written as
+the flow variant eco), and
 `make signoff` rebuilds everything from a clean checkout and runs the full
 sign-off with the project's own checks.
 
