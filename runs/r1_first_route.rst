@@ -130,7 +130,26 @@ drop measured by sign-off, and 14 threads for detailed routing.
    Scan shift simulation      20 chains, 8,333 flops, all  every chain
                               patterns after exactly the
                               chain length
+   Idle power / full load     6.3% (estimate)              <= 15%
+   Quarter power / full load  40.9% (estimate, miss)       <= 40%
    =========================  ===========================  ==========
+
+The power ratios are estimates: gate-level runs of the bench's workload,
+idle and quarter runs on this database's netlist, with placement
+parasitics at the typical corner. Standard cells drew 27.6 mW at full
+load, 11.3 mW at quarter load and 1.7 mW idle; the six SRAMs, left out of
+the ratios, 18.0 mW by Liberty. At quarter load both the registers (40%
+of their full-load power) and the logic and clock buffers (41%) stay
+above the limit, so the miss is spread over the design rather than in
+one unit. The same RTL gave 36.7% on the synthesized netlist, without the
+clock tree and the placed wires.
+
+A static drop probe on this database (OpenROAD, slow corner, 0.63 V,
+input activity 0.2, 176 mW in all) gave a worst drop of 21.9 mV (3.48%)
+with the grid as built. The sign-off drop is taken at the workload's
+power at the typical corner (about 46 mW with the SRAMs by the estimate
+above), so the grid has room; whether the M5 straps can go back to
+5.4 um is for the next run to measure.
 
 7. Port register skew
 =====================

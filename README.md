@@ -68,8 +68,11 @@ Open:
   call egress registers 48 to 70 ps late at SS. flow/port_clocks.tcl,
   run by the ECO round, addresses it; it has been probed on that database
   only (runs/r1_first_route.rst, section 7).
-- Quarter-load power on a placed or routed database of the frozen RTL:
-  see the table (estimate).
+- Quarter-load power: the estimate on the global-routed database of R1
+  is 40.9% of full load against 40% (idle 6.3%), listed in
+  signoff/pending. The final database with extracted parasitics has not
+  been measured. On the synthesized netlist the same RTL gave 36.7%; the
+  clock tree and placed wires add about four points.
 - The cell count is 78,000 against the estimate of 50,000, within the
   limit of 100,000 (doc/plan.rst, section 8).
 - The test command takes about 45 minutes (aim: 20), most of it in
@@ -101,8 +104,8 @@ figures from the runs in runs/README.rst.
 | Flops behind clock gates | at least 92% | 99.7% | scripts/gating_share.py on R1 global route |
 | SLVT share of cells | at most 28% | 16.2% | scripts/vt_share.py on R1 global route |
 | History read latency | at most 5 clocks | 3 | scripts/history_latency.py on R1 global route |
-| Idle power / full load | at most 15% | 4.0% (estimate) | scripts/power_ratio.py on the synthesized netlist, 16f8a68 |
-| Quarter-load power / full load | at most 40% | 36.7% (estimate; 45.3% on P2 before the fix) | scripts/power_ratio.py on the synthesized netlist, 16f8a68 |
+| Idle power / full load | at most 15% | 6.3% (estimate) | scripts/power_ratio.py on R1 global route |
+| Quarter-load power / full load | at most 40% | **40.9% (estimate, miss)**; 36.7% on the synthesized netlist | scripts/power_ratio.py on R1 global route; on the synthesis of 16f8a68 |
 | Setup and hold after routing, port skew, IR drop, DRC, LVS | sign-off | not run | - |
 
 ## Use
