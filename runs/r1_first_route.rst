@@ -138,11 +138,30 @@ The power ratios are estimates: gate-level runs of the bench's workload,
 idle and quarter runs on this database's netlist, with placement
 parasitics at the typical corner. Standard cells drew 27.6 mW at full
 load, 11.3 mW at quarter load and 1.7 mW idle; the six SRAMs, left out of
-the ratios, 18.0 mW by Liberty. At quarter load both the registers (40%
-of their full-load power) and the logic and clock buffers (41%) stay
-above the limit, so the miss is spread over the design rather than in
-one unit. The same RTL gave 36.7% on the synthesized netlist, without the
-clock tree and the placed wires.
+the ratios, 18.0 mW by Liberty. The same RTL gave 36.7% on the
+synthesized netlist, without the clock tree and the placed wires.
+
+Summed by instance (OpenSTA's per-instance power of the same runs), the
+clock tree takes the difference:
+
+.. table:: Standard-cell power by part, R1 estimate (mW, typical corner)
+
+   ====================  =========  =========  ==========
+   Part                  Full load  Quarter    Ratio
+   ====================  =========  =========  ==========
+   Clock tree buffers    8.16       4.60       56.4%
+   MAC array, 4 rows     12.35      3.33       26.9%
+   Requantizers, 4       4.96       1.68       33.9%
+   Weight fetch          0.39       0.39       100%
+   Sequencer             0.34       0.34       100%
+   Other units           1.37       0.93       68.2%
+   All standard cells    27.56      11.27      40.9%
+   ====================  =========  =========  ==========
+
+The tree's buffers are 30% of the full-load power and 41% of the
+quarter-load power. The next run's remedy is in the tree, not in the RTL:
+fewer and smaller clock buffers below the gates (the buffer list and the
+sink clustering of the tree builder), which the flow chooses.
 
 A static drop probe on this database (OpenROAD, slow corner, 0.63 V,
 input activity 0.2, 176 mW in all) gave a worst drop of 21.9 mV (3.48%)
