@@ -188,3 +188,34 @@ branch, gave 16 early scan-end registers one or two delay buffers (then
 -25 to -10 ps at SS), and gave the call egress output gate a clock 47 ps
 earlier and the ingress edge gate one 30 ps earlier. Setup then read
 -17.8 ps and hold -13.2 ps before repair. It has not run as a flow stage.
+
+8. Tree-builder trials for the quarter-load power
+=================================================
+
+Five clock trees were built on R1's detailed placement with the flow's
+pre-tree hook and no repair, each in an OpenROAD session of its own at
+the slow corner with placement parasitics; power uses the activity of
+the bench's workload and quarter runs, with the new tree's own nets left
+to propagation. The figures compare the trees with each other; they are
+not the power check's figures (which use the typical corner).
+
+.. table:: Tree-builder trials (slow corner, before repair)
+
+   =====  ==================================  =========  ===========  ==========  ==========
+   Trial  Buffers, options                    Tree       Insertion    Spread      Tree power
+                                              cells      (mean, ps)   p1-p99      full load
+                                                                      (ps)        (mW)
+   =====  ==================================  =========  ===========  ==========  ==========
+   A      BUFx12, x8, x4 (as R1)              2,304      567          131         6.26
+   B      BUFx4, x3, x2                       2,352      703          -           3.90
+   E      as A, no dummy loads                1,608      576          152         5.59
+   F      as E, sink clustering 30 / 60 um    1,686      612          -           5.96
+   G      BUFx8, x4, x2, no dummy loads       1,608      582          151         4.48
+   =====  ==================================  =========  ===========  ==========  ==========
+
+R1's tree held 1,456 buffers, 700 dummy loads and 214 latency-balancing
+delay buffers over 287 gated branches. Trial G cuts the tree's power by
+28% for 15 ps more insertion delay and 20 ps more spread; on R1's
+typical-corner figures a cut of that size would bring the quarter-load
+ratio from 40.9% to about 39%. None of these trees was repaired, routed
+or judged by sign-off.
