@@ -217,5 +217,5 @@ R1's tree held 1,456 buffers, 700 dummy loads and 214 latency-balancing
 delay buffers over 287 gated branches. Trial G cuts the tree's power by
 28% for 15 ps more insertion delay and 20 ps more spread; on R1's
 typical-corner figures a cut of that size would bring the quarter-load
-ratio from 40.9% to about 39%. None of these trees was repaired, routed
+ratio from 40.9% to about 39.5%. None of these trees was repaired, routed
 or judged by sign-off.
