@@ -399,6 +399,21 @@ scan flop.
 
 What each reset alone does is given in doc/interface.rst, section 6.
 
+5.3 Clock tree
+--------------
+
+One tree serves each clock, with the clock gates of section 6.2 inside
+it. The SRAM clock pins are not balanced with the registers: each hangs on
+the tree net nearest to 80 ps ahead of the mean register arrival at the
+slow corner, so that the SRAM inputs, which need about 50 ps of hold, keep
+it without delay buffers, and the SRAM read paths give up that time. Port
+budgets count from the mean register arrival, so every register on a port
+path must arrive within 30 ps or 5% of the period of that mean at each
+corner; port registers that the tree builder leaves further out are moved
+to nearer nets of their own branch, buffered, or, for a bundle behind one
+gate, clocked from an earlier net above the gate (flow/port_clocks.tcl, in
+the repair round on the routed database).
+
 6. Test and clock gating
 ========================
 
