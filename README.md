@@ -72,7 +72,10 @@ Open:
   is 40.9% of full load against 40% (idle 6.3%), listed in
   signoff/pending. The final database with extracted parasitics has not
   been measured. On the synthesized netlist the same RTL gave 36.7%; the
-  clock tree and placed wires add about four points.
+  clock tree is 41% of the quarter-load standard-cell power. Trials of
+  the tree builder on R1's placement (runs/r1_first_route.rst, section 8)
+  cut the tree's power by 28% with smaller buffers and no dummy loads;
+  that setting has not been routed yet.
 - The cell count is 78,000 against the estimate of 50,000, within the
   limit of 100,000 (doc/plan.rst, section 8).
 - The test command takes about 45 minutes (aim: 20), most of it in
