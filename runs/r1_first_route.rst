@@ -215,7 +215,27 @@ not the power check's figures (which use the typical corner).
 
 R1's tree held 1,456 buffers, 700 dummy loads and 214 latency-balancing
 delay buffers over 287 gated branches. Trial G cuts the tree's power by
-28% for 15 ps more insertion delay and 20 ps more spread; on R1's
-typical-corner figures a cut of that size would bring the quarter-load
-ratio from 40.9% to about 39.5%. None of these trees was repaired, routed
-or judged by sign-off.
+28% for 15 ps more insertion delay and 20 ps more spread.
+
+Trial G was then run as the flow's own tree stage (``do-4_1_cts`` in a
+build folder of its own, from R1's placement, with the post-tree hook and
+its repair, 4 threads) and the power check's estimate was made on its
+database:
+
+.. table:: Trial G against R1 (flow reports; power estimate at TT)
+
+   ===========================  ===========  ==============
+   Figure                       R1           Trial G
+   ===========================  ===========  ==============
+   Setup WNS after the tree     -0.6 ps      +0.9 ps
+   Hold WNS after the tree      -4.6 ps      +9.7 ps
+   Hold buffers                 29           550
+   Design area after the tree   16,200 um2   16,015 um2
+   Full-load standard cells     27.6 mW      25.0 mW
+   Quarter load / full load     40.9% (1)    38.9%
+   Idle / full load             6.3% (1)     5.4%
+   ===========================  ===========  ==============
+
+(1) on R1's global-routed database; trial G's figures are after the tree,
+before global routing and its repair. Trial G has not been routed; it
+becomes the flow's setting with the next run from the clock tree on.
