@@ -34,9 +34,9 @@ bench run passes. Run R1 took the frozen RTL with the flow of commit
 c8cf92a through synthesis, placement, the clock tree and global routing
 (zero overflow, setup +0.3 ps and hold +10.1 ps in the flow's own report)
 into detailed routing, whose first pass left 19,960 violations after 67
-minutes at 8 threads (runs/r1_first_route.rst). The design is
-**not signed off**: no routed database, GDS or full sign-off run exists
-yet.
+minutes at 8 threads and the second 2,147 after 95 more minutes
+(runs/r1_first_route.rst). The design is **not signed off**: no routed
+database, GDS or full sign-off run exists yet.
 
 Closed:
 
@@ -56,14 +56,14 @@ Closed:
 Open:
 
 - Detailed routing: the first pass of R1 took 67 minutes and the second
-  about 90; the run did not finish within this session. The likely cause,
-  read from the router's table and not yet tested, is M2 and M3 pin access
-  next to the via stacks of the dense M5 grid (runs/r1_first_route.rst,
-  section 5).
+  95; the run had not finished when this was written. The likely cause of
+  its length, read from the router's table and not yet tested, is M2 and
+  M3 pin access next to the via stacks of the dense M5 grid
+  (runs/r1_first_route.rst, section 5).
 - GDS, the ECO round and the full `signoff run` in both modes: not run.
   Timing after routing, port register skew, electrical checks, power, IR
   drop, DRC and LVS are therefore not judged, and signoff/pending lists
-  nothing yet.
+  only the power estimate below.
 - Port register skew: a probe on the global-routed database found the
   call egress registers 48 to 70 ps late at SS. flow/port_clocks.tcl,
   run by the ECO round, addresses it; it has been probed on that database
@@ -75,7 +75,9 @@ Open:
   clock tree is 41% of the quarter-load standard-cell power. Trials of
   the tree builder on R1's placement (runs/r1_first_route.rst, section 8)
   cut the tree's power by 28% with smaller buffers and no dummy loads;
-  that setting has not been routed yet.
+  built as the flow's tree stage with its repair, that tree gives 38.9%
+  (idle 5.4%) on the same estimate, setup +0.9 ps and hold +9.7 ps. It
+  has not been routed yet and is not the flow's setting yet.
 - The cell count is 78,000 against the estimate of 50,000, within the
   limit of 100,000 (doc/plan.rst, section 8).
 - The test command takes about 45 minutes (aim: 20), most of it in
