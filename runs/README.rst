@@ -37,6 +37,9 @@ file named in the last column.
    R1      c8cf92a     detailed      -             -             -          -         19,960   -           r1_first_route.rst
                        route, 1st
                        pass
+   R1      c8cf92a     detailed      -             -             -          -         2,147    -           r1_first_route.rst
+                       route, 2nd
+                       pass
    ======  ==========  ============  ============  ============  =========  ========  =======  ==========  =======================
 
 C1 ran on the RTL before the power change (b9bd5a2) with flow settings
