@@ -236,6 +236,11 @@ database:
    Idle / full load             6.3% (1)     5.4%
    ===========================  ===========  ==============
 
-(1) on R1's global-routed database; trial G's figures are after the tree,
-before global routing and its repair. Trial G has not been routed; it
-becomes the flow's setting with the next run from the clock tree on.
+(1) on R1's global-routed database; trial G's power figures are after
+the tree, before global routing and its repair.
+
+Trial G was also taken through global routing and its repair
+(``do-5_1_grt``, 4 threads): zero overflow, setup +0.2 ps, hold +10.1 ps
+with 45 more hold buffers, 16,206 um2 (R1: +0.3 ps, +10.1 ps, 76 buffers,
+16,386 um2). It has not been routed in detail; it becomes the flow's
+setting with the next run from the clock tree on.
