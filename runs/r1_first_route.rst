@@ -39,7 +39,7 @@ of them, with estimated parasitics. They are not sign-off figures.
    =======================  ===========  ===========  ===========  ===========
 
 Synthesis took 7 minutes, global placement 26 and the rest of placement
-10. Global placement reports 52.8% effective utilization at the floorplan.
+10. The floorplan step reports 52.8% effective utilization.
 The placement and floorplan checks pass on the globally placed database
 (20 chains of at most 435 flops, 8,333 scan flops, all macros legal, both
 supplies connected).
@@ -50,8 +50,8 @@ supplies connected).
 Each SRAM clock pin joined the tree net nearest 80 ps ahead of the mean
 register arrival (target 537 ps at SS); the six pins landed between 477
 and 589 ps. Hold repair after the tree needed 29 buffers; one endpoint,
-``g_requant[1].u_requant/selected_sum[23]``, stayed at -4.6 ps, because
-its setup path is critical too. The tool's own lines::
+``g_requant[1].u_requant/selected_sum[23]``, stayed at -4.6 ps; why
+repair left it was not traced. The tool's own lines::
 
     [INFO RSZ-0046] Found 1721 endpoints with hold violations.
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
