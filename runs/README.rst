@@ -40,6 +40,9 @@ file named in the last column.
    R1      c8cf92a     detailed      -             -             -          -         2,147    -           r1_first_route.rst
                        route, 2nd
                        pass
+   R1      c8cf92a     detailed      -             -             -          -         1,307    -           r1_first_route.rst
+                       route, 3rd
+                       pass
    ======  ==========  ============  ============  ============  =========  ========  =======  ==========  =======================
 
 C1 ran on the RTL before the power change (b9bd5a2) with flow settings

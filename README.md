@@ -34,8 +34,8 @@ bench run passes. Run R1 took the frozen RTL with the flow of commit
 c8cf92a through synthesis, placement, the clock tree and global routing
 (zero overflow, setup +0.3 ps and hold +10.1 ps in the flow's own report)
 into detailed routing, whose first pass left 19,960 violations after 67
-minutes at 8 threads and the second 2,147 after 95 more minutes
-(runs/r1_first_route.rst). The design is **not signed off**: no routed
+minutes at 8 threads, the second 2,147 after 95 more minutes and the
+third 1,307 after 63 (runs/r1_first_route.rst). The design is **not signed off**: no routed
 database, GDS or full sign-off run exists yet.
 
 Closed:
@@ -55,8 +55,8 @@ Closed:
 
 Open:
 
-- Detailed routing: the first pass of R1 took 67 minutes and the second
-  95; the run had not finished when this was written. The likely cause of
+- Detailed routing: the passes of R1 took 67, 95 and 63 minutes; the run
+  had not finished when this was written. The likely cause of
   its length, read from the router's table and not yet tested, is M2 and
   M3 pin access next to the via stacks of the dense M5 grid
   (runs/r1_first_route.rst, section 5).
