@@ -103,7 +103,7 @@ violations (21,964 in C1), most of them on M2 and M3::
 
 The second pass took 95 minutes (11 h 44 min of CPU time, 27.8 GB at its
 peak) and left 2,147 violations, the third 63 minutes and 1,307, and the
-fourth ran at about 3 minutes for each tenth of the die. Detailed routing
+fourth ran at 4 to 5 minutes for each tenth of the die. Detailed routing
 had not ended when this record was written, so R1 has no routed
 database, GDS or sign-off run in it.
 
