@@ -43,6 +43,9 @@ file named in the last column.
    R1      c8cf92a     detailed      -             -             -          -         1,307    -           r1_first_route.rst
                        route, 3rd
                        pass
+   R1      c8cf92a     detailed      -             -             -          -         35       -           r1_first_route.rst
+                       route, 4th
+                       pass
    ======  ==========  ============  ============  ============  =========  ========  =======  ==========  =======================
 
 C1 ran on the RTL before the power change (b9bd5a2) with flow settings

@@ -103,9 +103,9 @@ violations (21,964 in C1), most of them on M2 and M3::
 
 The second pass took 95 minutes (11 h 44 min of CPU time, 27.8 GB at its
 peak) and left 2,147 violations, the third 63 minutes and 1,307, and the
-fourth ran at 4 to 5 minutes for each tenth of the die. Detailed routing
-had not ended when this record was written, so R1 has no routed
-database, GDS or sign-off run in it.
+fourth about 35 minutes and 35. Detailed routing had not ended when this
+record was written, so R1 has no routed database, GDS or sign-off run in
+it.
 
 Diagnosis, from what was read (not yet tested by a run): the router's
 work is dominated by M2 and M3 around pin access. The grid adds a via
