@@ -102,7 +102,7 @@ violations (21,964 in C1), most of them on M2 and M3::
     eolKeepOut           0   4914      0    415      0    486      0     15
 
 The second pass took 95 minutes (11 h 44 min of CPU time, 27.8 GB at its
-peak) and left 2,147 violations, the third 63 minutes and 1,307, and the
+peak) and left 2,147 violations, the third 64 minutes and 1,307, and the
 fourth about 35 minutes and 35. Detailed routing had not ended when this
 record was written, so R1 has no routed database, GDS or sign-off run in
 it.

@@ -35,7 +35,7 @@ c8cf92a through synthesis, placement, the clock tree and global routing
 (zero overflow, setup +0.3 ps and hold +10.1 ps in the flow's own report)
 into detailed routing, whose first pass left 19,960 violations after 67
 minutes at 8 threads, the second 2,147 after 95 more minutes and the
-third 1,307 after 63 and the fourth 35 after about 35
+third 1,307 after 64 and the fourth 35 after about 35
 (runs/r1_first_route.rst). The design is **not signed off**: no routed
 database, GDS or full sign-off run exists yet.
 
@@ -56,7 +56,7 @@ Closed:
 
 Open:
 
-- Detailed routing: the passes of R1 took 67, 95, 63 and about 35
+- Detailed routing: the passes of R1 took 67, 95, 64 and about 35
   minutes (35 violations left after the fourth); the run had not finished
   when this was written. The likely cause of
   its length, read from the router's table and not yet tested, is M2 and
