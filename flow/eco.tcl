@@ -69,6 +69,45 @@ set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] port_clocks.tcl]
 ::jbc::port_clocks $::env(JBC_PORT_SKEW_PS) {core_clk cfg_clk core_rst_n cfg_rst_n scan_en}
 
+# A buffer at each data input port whose net reaches logic directly: the
+# scan inputs are joined to their chains after the flow buffered the ports
+proc ::jbc::port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set net   [$bterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return 0
+  }
+  set name   [$bterm getName]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master "jbc_port_buffer_[regsub -all {\W} $name _]"]
+  set out    [odb::dbNet_create $block "jbc_port_net_[regsub -all {\W} $name _]"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]]} {
+    incr buffered [::jbc::port_buffer $bterm]
+  }
+}
+global_connect
+puts "Scan input ports buffered: $buffered"
+
+# Slew and capacitance first, then setup and hold
+repair_design
 repair_timing_helper -setup
 repair_timing_helper -hold
 
