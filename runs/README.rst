@@ -46,6 +46,8 @@ file named in the last column.
    R1      c8cf92a     detailed      -             -             -          -         35       -           r1_first_route.rst
                        route, 4th
                        pass
+   R1      c8cf92a     sign-off,     -2.3          -0.002        -5.3       0         0        10,649      r1_signoff.rst
+                       routed                                               (global)           (cells)
    ======  ==========  ============  ============  ============  =========  ========  =======  ==========  =======================
 
 C1 ran on the RTL before the power change (b9bd5a2) with flow settings

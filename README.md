@@ -30,46 +30,49 @@ Later RTL changes need a reason from a report, a review or a failing
 test.
 
 The RTL, the reference model and the testbench are complete, and every
-bench run passes. Run R1 took the frozen RTL with the flow of commit
-c8cf92a through synthesis, placement, the clock tree and global routing
-(zero overflow, setup +0.3 ps and hold +10.1 ps in the flow's own report)
-into detailed routing, whose first pass left 19,960 violations after 67
-minutes at 8 threads, the second 2,147 after 95 more minutes and the
-third 1,307 after 64 and the fourth 35 after about 35
-(runs/r1_first_route.rst). The design is **not signed off**: no routed
-database, GDS or full sign-off run exists yet.
+bench run passes. Run R1 (the frozen RTL with the flow of commit c8cf92a)
+is routed with no router violation and written to GDS, and the first full
+`signoff run` on it (runs/r1_signoff.rst) ended **SIGNOFF FAIL**: 25
+checks pass, including bench, gate-level runs, equivalence, crossings,
+routing, DRC, LVS, power and IR drop (1.34%); slack (setup -2.3 ps, hold
+-5.3 ps), clocks (port register skew 74.6 ps against 46.9 ps, clock slew
+77.8 ps against 60 ps at the reset synchronizers), electrical (a few pins
+up to 9.5 ps over the slew limit, 8 scan inputs without a buffer) and
+record fail. Every failing item stands in signoff/pending with its figure.
+The design is **not signed off**.
 
-Closed:
+![jauja_bc routed, run R1](doc/figures/jauja_bc_routed.png)
 
-- Function: bench, coverage and mutants as in the table below.
-- Clock-domain crossings: `signoff run --only crossings` passes 9 of 9
-  items in both modes on the placed netlist of the frozen RTL (the
-  [[crossing]] entries of signoff/jauja_bc.toml).
-- Gate-level simulation, equivalence and RTL match on the placed netlist
-  of the frozen RTL: `signoff run --only gatesim` 20 of 20 items,
-  `--only equiv,rtl` 6 of 6 and 7 of 7 (11 of 25,538 compare points rest
-  on 20,000 random cycles, as the check's note says). These ran on a
-  placed database, not on the final one; the full run must repeat them.
-- The project's own checks that do not need the final database, on the
-  global-routed database of R1: gating share, SLVT share, history
-  latency and the scan shift simulation (table below).
+The routed picture is the flow's final drawing of run R1, reduced by
+scripts/routed_picture.sh.
+
+Closed (run R1, first full sign-off run):
+
+- Function: bench, coverage and mutants as in the table below, and the
+  gate-level runs on the synthesized and final netlists.
+- Equivalence and RTL match of the final netlist, structure, clock-domain
+  crossings (9 of 9 items, both modes).
+- Placement, macros, power grid, routing (no violation), DRC, LVS, static
+  IR drop (1.34%), power, parasitics, corners, SDC, constrained paths and
+  exceptions.
+- The project's own checks that do not need the final database, on R1's
+  global-routed database: gating share, SLVT share, history latency and
+  the scan shift simulation (table below).
 
 Open:
 
-- Detailed routing: the passes of R1 took 67, 95, 64 and about 35
-  minutes (35 violations left after the fourth); the run had not finished
-  when this was written. The likely cause of
-  its length, read from the router's table and not yet tested, is M2 and
-  M3 pin access next to the via stacks of the dense M5 grid
-  (runs/r1_first_route.rst, section 5).
-- GDS, the ECO round and the full `signoff run` in both modes: not run.
-  Timing after routing, port register skew, electrical checks, power, IR
-  drop, DRC and LVS are therefore not judged, and signoff/pending lists
-  only the power estimate below.
-- Port register skew: a probe on the global-routed database found the
-  call egress registers 48 to 70 ps late at SS. flow/port_clocks.tcl,
-  run by the ECO round, addresses it; it has been probed on that database
-  only (runs/r1_first_route.rst, section 7).
+- Detailed routing of R1 took 4 h 31 min at 8 threads (seven passes: 67,
+  95, 64 and 35 minutes, then three short ones). The likely cause of its length, read
+  from the router's table and not yet tested, is M2 and M3 pin access
+  next to the via stacks of the dense M5 grid (runs/r1_first_route.rst,
+  section 5); the drop of 1.34% leaves room to thin the grid.
+- The ECO round (port clocks, scan-input buffers, slew, setup and hold
+  repair on the routed database) has not run yet; it is written for the
+  failing items above.
+- Port register skew: sign-off finds 42 of 140 port registers beyond
+  46.9 ps at SS, worst the call egress registers. flow/port_clocks.tcl,
+  run by the ECO round, addresses it; it has been probed on R1's
+  global-routed database only (runs/r1_first_route.rst, section 7).
 - Quarter-load power: the estimate on the global-routed database of R1
   is 40.9% of full load against 40% (idle 6.3%), listed in
   signoff/pending. The final database with extracted parasitics has not
@@ -113,7 +116,13 @@ figures from the runs in runs/README.rst.
 | History read latency | at most 5 clocks | 3 | scripts/history_latency.py on R1 global route |
 | Idle power / full load | at most 15% | 6.3% (estimate) | scripts/power_ratio.py on R1 global route |
 | Quarter-load power / full load | at most 40% | **40.9% (estimate, miss)**; 36.7% on the synthesized netlist | scripts/power_ratio.py on R1 global route; on the synthesis of 16f8a68 |
-| Setup and hold after routing, port skew, IR drop, DRC, LVS | sign-off | not run | - |
+| Setup slack, routed (func SS / TT / FF) | at least 0 | **-2.3** / +207.7 / +276.6 ps | signoff slack, R1 |
+| Hold slack, routed (func SS / TT / FF) | at least 0 | +6.5 / **-0.2** / **-5.3** ps | signoff slack, R1 |
+| Port register skew | at most 46.9 ps | **74.6 ps** (SS) | signoff clocks, R1 |
+| Clock-pin slew at TT | at most 60 ps | **77.8 ps** (10 pins) | signoff clocks, R1 |
+| Static IR drop | at most 3% | 1.34% | signoff ir, R1 |
+| DRC, LVS, routing | clean | pass, pass, 0 violations | signoff drc, lvs, routing, R1 |
+| Power at the workload | - | 53.9 mW (SRAMs 40.1, clock 4.6) | signoff power, R1 |
 
 ## Use
 
