@@ -80,7 +80,30 @@ scan inputs that the chains join after the flow has buffered the ports.
    Die                          205.632 x 146.880 um
    ===========================  ===========================
 
-5. Next
+5. Own checks on the final database
+===================================
+
+``make own-checks`` after the sign-off run:
+
+.. table:: Own checks, R1 final database (or the RTL where named)
+
+   ============================  ==================================  ==========
+   Check                         Figure                              Limit
+   ============================  ==================================  ==========
+   Four-state simulation (RTL)   0 of 2,171 output samples unknown   none
+   Flops behind clock gates      99.7% (8,313 of 8,337)              >= 92%
+   SLVT share of cells           16.2% (12,954 of 80,046)            <= 28%
+   History latency (RTL)         3 cycles                            <= 5
+   Scan shift simulation         20 chains, 8,333 flops, pass        every chain
+   Idle power / full load        6.1%                                <= 15%
+   Quarter power / full load     41.2% (miss)                        <= 40%
+   ============================  ==================================  ==========
+
+The power ratios come from three sign-off power runs (workload, idle and
+quarter) on the final netlist with extracted parasitics; full load is
+27.5 mW of standard-cell power.
+
+6. Next
 =======
 
 The ECO round (``make eco``) now moves port registers nearer the mean

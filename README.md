@@ -55,9 +55,9 @@ Closed (run R1, first full sign-off run):
 - Placement, macros, power grid, routing (no violation), DRC, LVS, static
   IR drop (1.34%), power, parasitics, corners, SDC, constrained paths and
   exceptions.
-- The project's own checks that do not need the final database, on R1's
-  global-routed database: gating share, SLVT share, history latency and
-  the scan shift simulation (table below).
+- The project's own checks on R1's final database or the RTL: gating
+  share, SLVT share, history latency, four-state simulation and the scan
+  shift simulation (table below); the power ratio misses (open).
 
 Open:
 
@@ -73,11 +73,11 @@ Open:
   46.9 ps at SS, worst the call egress registers. flow/port_clocks.tcl,
   run by the ECO round, addresses it; it has been probed on R1's
   global-routed database only (runs/r1_first_route.rst, section 7).
-- Quarter-load power: the estimate on the global-routed database of R1
-  is 40.9% of full load against 40% (idle 6.3%), listed in
-  signoff/pending. The final database with extracted parasitics has not
-  been measured. On the synthesized netlist the same RTL gave 36.7%; the
-  clock tree is 41% of the quarter-load standard-cell power. Trials of
+- Quarter-load power: 41.2% of full load against 40% (idle 6.1%) on
+  R1's final database with extracted parasitics, listed in
+  signoff/pending (40.9% estimated at global route, 36.7% on the
+  synthesized netlist). The clock tree is 41% of the quarter-load
+  standard-cell power. Trials of
   the tree builder on R1's placement (runs/r1_first_route.rst, section 8)
   cut the tree's power by 28% with smaller buffers and no dummy loads;
   built as the flow's tree stage with its repair, that tree gives 38.9%
@@ -110,12 +110,13 @@ figures from the runs in runs/README.rst.
 | Die aspect, long side west to east | 1.4:1 | 1.400 (205.63 x 146.88 um) | R1, c8cf92a |
 | Pins on their edges | all | 225 of 225 | P2, 48e7bb0 |
 | M7 bands | 3 of a ninth of the core | 3 of 22.37 um | P2, 48e7bb0 |
-| Scan chains | at most 500 flops, one clock each | 20 chains, longest 435, shift simulation passes | R1, c8cf92a |
-| Flops behind clock gates | at least 92% | 99.7% | scripts/gating_share.py on R1 global route |
-| SLVT share of cells | at most 28% | 16.2% | scripts/vt_share.py on R1 global route |
-| History read latency | at most 5 clocks | 3 | scripts/history_latency.py on R1 global route |
-| Idle power / full load | at most 15% | 6.3% (estimate) | scripts/power_ratio.py on R1 global route |
-| Quarter-load power / full load | at most 40% | **40.9% (estimate, miss)**; 36.7% on the synthesized netlist | scripts/power_ratio.py on R1 global route; on the synthesis of 16f8a68 |
+| Scan chains | at most 500 flops, one clock each | 20 chains, longest 435, shift simulation passes | R1, c8cf92a (simulation on its final database) |
+| Flops behind clock gates | at least 92% | 99.7% | scripts/gating_share.py on R1's final database |
+| SLVT share of cells | at most 28% | 16.2% | scripts/vt_share.py on R1's final database |
+| History read latency | at most 5 clocks | 3 | scripts/history_latency.py (RTL; 3 also on R1's global route) |
+| No unknown control output after reset | none | 0 of 2,171 samples | scripts/fourstate_sim.py on the RTL |
+| Idle power / full load | at most 15% | 6.1% | scripts/power_ratio.py on R1's final database |
+| Quarter-load power / full load | at most 40% | **41.2% (miss)**; 38.9% estimated with tree trial G | scripts/power_ratio.py on R1's final database; runs/r1_first_route.rst, section 8 |
 | Setup slack, routed (func SS / TT / FF) | at least 0 | **-2.3** / +207.7 / +276.6 ps | signoff slack, R1 |
 | Hold slack, routed (func SS / TT / FF) | at least 0 | +6.5 / **-0.2** / **-5.3** ps | signoff slack, R1 |
 | Port register skew | at most 46.9 ps | **74.6 ps** (SS) | signoff clocks, R1 |
