@@ -103,7 +103,16 @@ The power ratios come from three sign-off power runs (workload, idle and
 quarter) on the final netlist with extracted parasitics; full load is
 27.5 mW of standard-cell power.
 
-6. Next
+6. Recorded run
+================
+
+A second full run on the same database, with the pending list above and
+``--record`` (``-j 8``, 25 minutes), wrote runs/signoff.csv (16 main
+figures). It ended with slack, clocks and electrical open (listed), 25
+checks passed, and record failed only because the pending row for the
+missing record was then stale; that row is removed.
+
+7. Next
 =======
 
 The ECO round (``make eco``) now moves port registers nearer the mean

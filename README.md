@@ -39,7 +39,9 @@ routing, DRC, LVS, power and IR drop (1.34%); slack (setup -2.3 ps, hold
 77.8 ps against 60 ps at the reset synchronizers), electrical (a few pins
 up to 9.5 ps over the slew limit, 8 scan inputs without a buffer) and
 record fail. Every failing item stands in signoff/pending with its figure.
-The design is **not signed off**.
+A second full run with `--record` wrote runs/signoff.csv; with the
+pending list, its slack, clocks and electrical items are open. The
+design is **not signed off**.
 
 ![jauja_bc routed, run R1](doc/figures/jauja_bc_routed.png)
 
