@@ -198,7 +198,8 @@ picture:
 # Views of HANDOFF_ODB for the chip in HANDOFF_DIR: the GDS that sign-off
 # reads, abstract LEF, netlist, SPEF, the SDC of both modes and a Liberty
 # model per mode at SS and FF, each model read back and compared with the
-# block. A routed database without its own SPEF is extracted afresh.
+# block. A routed database without its own SPEF is extracted afresh. The
+# four models are made side by side, two threads each.
 HANDOFF_ODB    ?= $(RESULTS)/6_final.odb
 HANDOFF_DIR    ?= $(PROJECT_DIR)/build/handoff
 HANDOFF_STEM   := $(basename $(HANDOFF_ODB))
@@ -215,18 +216,22 @@ handoff:
 	mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_RUN) RUN_SCRIPT=$(PROJECT_DIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views \
 	  HANDOFF_SPEF=$(HANDOFF_SPEF)
-	for mode in func shift; do for corner in slow fast; do \
+	pids=""; for mode in func shift; do for corner in slow fast; do \
 	  $(HANDOFF_RUN) RUN_SCRIPT=$(PROJECT_DIR)/scripts/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
-	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner || exit 1; done; done
-	failed=0; for model in $(HANDOFF_MODELS); do \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner >$(HANDOFF_DIR)/handoff_$${mode}_$$corner.out 2>&1 & \
+	  pids="$$pids $$!"; done; done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h -E '^(FAIL|MODEL|REF)' $(HANDOFF_DIR)/handoff_*_*.out; exit $$failed
+	for model in $(HANDOFF_MODELS); do \
 	  $(HANDOFF_RUN) RUN_SCRIPT=$(PROJECT_DIR)/scripts/handoff_check.tcl RUN_LOG_NAME_STEM=check_$$model \
-	    HANDOFF_MODEL=$$model || failed=1; done; exit $$failed
+	    HANDOFF_MODEL=$$model || echo $$model >>$(HANDOFF_DIR)/check/failed; done
 	test -f $(HANDOFF_STEM).gds || { echo "FAIL  missing $(HANDOFF_STEM).gds"; exit 1; }
 	cp $(HANDOFF_STEM).gds $(HANDOFF_DIR)/jauja_bc.gds
 	cmp $(HANDOFF_STEM).gds $(HANDOFF_DIR)/jauja_bc.gds
 	cmp $(HANDOFF_STEM).v $(HANDOFF_DIR)/jauja_bc.v
 	test -z "$(HANDOFF_SPEF)" || cmp $(HANDOFF_SPEF) $(HANDOFF_DIR)/jauja_bc.spef
 	for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF_DIR)/$$view || { echo "FAIL  missing $$view"; exit 1; }; done
+	test ! -e $(HANDOFF_DIR)/check/failed || { echo "FAIL  model check of" $$(cat $(HANDOFF_DIR)/check/failed); exit 1; }
 
 # Power of the idle, quarter and workload runs at the power check's corner,
 # from scripts/power_ratio.py's runs on the same database (made if missing)

@@ -11,13 +11,14 @@ set model  $::env(HANDOFF_MODEL)
 set design $::env(DESIGN_NAME)
 set failures 0
 
-# Checks and latencies agree within the larger of 1 ps and 1%, loads within
-# 1%. Output arcs get 2 ps and 2%, because the model's load table leaves out
-# the wire between the last driver and the pin.
+# Checks, output arcs and latencies agree within the larger of 1 ps and 1%,
+# loads within 1%. The output arcs are measured at the pins when the model
+# is made (scripts/handoff_model.tcl), so the wire from the last driver to
+# the pin is in them and they get no wider tolerance.
 set tolerance_ps  1.0
 set tolerance_pct 1.0
-set output_ps     2.0
-set output_pct    2.0
+set output_ps     1.0
+set output_pct    1.0
 
 proc report {pass kind name figure} {
   puts [format "%-5s %-12s %-16s %s" [expr {$pass ? "pass" : "FAIL"}] $kind $name $figure]

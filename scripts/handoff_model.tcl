@@ -250,6 +250,114 @@ set stream [open $raw]
 set text [read $stream]
 close $stream
 
+# ------------------------------------------------------------------------------
+# Output arcs measured at the pins
+# ------------------------------------------------------------------------------
+
+# write_timing_model times each output arc at the pin's last driver, with the
+# pin's net as one lumped load (given as the pin's capacitance, which a
+# reader adds to the external load) and without the wire's resistance. A
+# long wire from that driver to the pin is then too slow at the driver and
+# missing after it: on the scan-out wires of run R5 the model was 8.6 ps (SS)
+# and 13.9 ps (FF) short of the block, and its transition was the driver's.
+# Each output table (clock-to-output delay and transition at the pin) is
+# therefore measured again here at each load of its index, taken as the
+# external load, and the output pins get no capacitance of their own. Loads
+# enter the parasitics when these are read, so they are read once a load.
+proc table_values {port clock timing_type table} {
+  if {$timing_type ne "rising_edge"} {
+    puts "FAIL  output arc of $port from $clock is $timing_type, which is not measured"
+    exit 1
+  }
+  set to [expr {[string match *rise* $table] ? "-rise_to" : "-fall_to"}]
+  set paths [find_timing_paths -path_delay max -rise_from [get_clocks $clock] $to [get_ports $port]]
+  if {[llength $paths] == 0} {
+    puts "FAIL  no path from $clock to $port for its $table table"
+    exit 1
+  }
+  if {[string match cell_* $table]} {
+    set point [lindex [get_property [lindex $paths 0] points] end]
+    if {[get_full_name [get_property $point pin]] ne $port} {
+      puts "FAIL  the path from $clock to $port does not end at the pin"
+      exit 1
+    }
+    return [get_property $point arrival]
+  }
+  return [get_property [get_ports $port] [expr {$to eq "-rise_to" ? "slew_max_rise" : "slew_max_fall"}]]
+}
+
+set lines [split $text "\n"]
+set requests {}
+set port ""
+set direction ""
+set table ""
+foreach line $lines number [lsearch -all $lines *] {
+  if {[regexp {^\s*bus\(} $line]} {
+    set port ""
+    set direction ""
+  } elseif {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> found]} {
+    set port $found
+    set direction ""
+    set clock ""
+    set table ""
+  } elseif {[regexp {^\s*direction : (\w+);$} $line -> found] && $port ne ""} {
+    set direction $found
+  } elseif {[regexp {^(\s*)capacitance : [0-9.]+;$} $line -> indent] && $direction eq "output"} {
+    lset lines $number "${indent}capacitance : 0.0000;"
+    set pin_load($port) 0
+  } elseif {[regexp {^\s*related_pin : "([^"]+)";$} $line -> found]} {
+    set clock $found
+  } elseif {[regexp {^\s*timing_type : (\w+);$} $line -> found]} {
+    set timing_type $found
+  } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(\w+\) \{$} $line -> found]} {
+    set table $found
+  } elseif {[regexp {^\s*index_2} $line] && $direction eq "output" && $table ne ""} {
+    puts "FAIL  $name.raw.lib: the $table table of $port has a second index"
+    exit 1
+  } elseif {[regexp {^\s*index_1\("([^"]+)"\);$} $line -> found] && $direction eq "output" && $table ne ""} {
+    set index [lmap value [split $found ,] {string trim $value}]
+  } elseif {[regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent found] && $direction eq "output" && $table ne ""} {
+    if {$clock eq "" || ![info exists pin_load($port)] || [llength $index] != [llength [split $found ,]]} {
+      puts "FAIL  $name.raw.lib: the $table table of $port has no clock, pin capacitance or matching index"
+      exit 1
+    }
+    lappend requests [list $number $indent $port $clock $timing_type $table $index [split $found ,]]
+    set table ""
+  }
+}
+if {[llength $requests] == 0} {
+  puts "FAIL  $name.raw.lib holds no output tables"
+  exit 1
+}
+
+set loads [lsort -real -unique [concat {*}[lmap request $requests {lindex $request 6}]]]
+set measured [dict create]
+foreach total $loads {
+  foreach output [all_outputs] {
+    set port_name [get_full_name $output]
+    if {[info exists pin_load($port_name)]} {
+      set_load $total $output
+    }
+  }
+  read_parasitics
+  foreach request $requests {
+    lassign $request number indent port_name clock timing_type table index
+    if {$total in $index} {
+      dict set measured [list $number $total] [table_values $port_name $clock $timing_type $table]
+    }
+  }
+}
+set_load 0 [all_outputs]
+read_parasitics
+
+foreach request $requests {
+  lassign $request number indent port_name clock timing_type table index
+  set fresh [lmap total $index {dict get $measured [list $number $total]}]
+  lset lines $number "${indent}values(\"[join [lmap value $fresh {format %.5f $value}] ,]\");"
+}
+set text [join $lines "\n"]
+puts "MODEL [llength $requests] output tables measured at the pins at [llength $loads] loads"
+
 # write_timing_model gives the supplies as plain inputs and the cells' area.
 # They become supply pins at the library's voltage, and the area that of the
 # outline, as for any hard macro.
