@@ -251,6 +251,11 @@ FF. The chip's timing with them must take the following into account.
   delay`` in its reports).
 * The fakeram models have a typical view only, so every path through an
   SRAM carries a 10% derate inside the block at each corner.
+* Each output's delay and transition are those at the pin, measured on
+  the block at each load of the table, with the wire from the last driver
+  to the pin included; the output pins carry no capacitance of their own,
+  since the table's load is the chip's load alone (doc/views.rst,
+  section 1).
 
 6. Resets
 =========
@@ -342,10 +347,11 @@ the database that gave each.
                                              input
    Quarter-load power                        39.7% of full load against 40%, a margin of     own check, R5
                                              0.3 points
-   Timing models, ``scan_out[0]``, shift     the model gives 8.6 ps (SS) and 13.9 ps (FF)    make handoff, R5
-                                             less clock-to-output than the block, since it
-                                             leaves out the wire from the port buffer,
-                                             now beside the chain's last flop, to the pin
+   Scan-out edges at the pins                14 of the 20 ``scan_out`` pins switch in more   timing models, R5
+                                             than 320 ps into 10 fF at SS, the slowest
+                                             (``scan_out[13]``) in 703 ps; 7 at FF, up to
+                                             619 ps. The chip must buffer them at the edge.
+                                             Every other output: at most 243 ps at SS
    SRAM timing                               typical view only, 10% derate at every corner   fakeram models
    SRAM power                                estimate, Liberty plus the specification's      fakeram models
                                              figure per macro

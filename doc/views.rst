@@ -68,10 +68,20 @@ the register clock pin at the mean arrival of its clock as its reference
 pin. The constraint files of the project remain the ones that sign-off
 judges.
 
-The ``write_timing_model`` output is edited in two places. VDD and VSS,
+The ``write_timing_model`` output is edited in three places. VDD and VSS,
 which it writes as plain inputs, become supply pins with the library's
 voltage, and the cell area becomes that of the outline (30,203.228 um2)
-instead of the sum of the cells. On the final database of run R3 (commit
+instead of the sum of the cells. Its output arcs are timed at each output's
+last driver, with the whole net as one lumped load that it gives as the
+pin's capacitance, and without the wire's resistance: a long wire from that
+driver to the pin is then too slow at the driver and missing after it.
+Every output table, the delay from the clock pin and the transition at the
+output pin, is therefore measured again on the block at each load of its
+index, taken as the external load, and the output pins get no capacitance
+of their own. The load enters the parasitics when the SPEF is read, so the
+SPEF is read once for each of the nine loads that the tables use; each
+model then takes about five minutes at two threads, and ``make handoff``
+makes the four side by side. On the final database of run R3 (commit
 f95be01) the models of the two modes differed only in the setup and hold
 arcs of ``scan_en`` to each clock, which the ``shift`` mode has and the
 ``func`` mode, holding ``scan_en`` at 0, has not. Every other value agreed
@@ -118,23 +128,33 @@ side only is a miss.
    =====================================  ==============================
    Item                                   Tolerance
    =====================================  ==============================
-   Setup and hold, insertion delay        1 ps or 1%, the larger
-   Clock to output                        2 ps or 2%, the larger
+   Setup, hold, clock to output,          1 ps or 1%, the larger
+   insertion delay
    Pin load                               0.01 fF or 1%, the larger
    =====================================  ==============================
 
-Clock-to-output arcs get the wider tolerance because the model's load
-table starts from the last driver in the block and leaves out its wire to
-the pin. On the final database of run R3 these arcs came out 0.6 to
-2.3 ps shorter than the block's in the four models, and every other item
-agreed within 0.01 ps (136 items passed). On run R5's final database
-(eco 6_final.odb) 134 of 136 items passed. The two misses are the
-``scan_out[0]`` arc of the two ``shift`` models, 343.6 ps against the
-block's 352.2 ps at SS and 205.3 ps against 219.2 ps at FF: the scan-out
-buffers now sit beside their chain's last flop (doc/plan.rst, section
-6.1), so the wire that the model leaves out is long. The check was not
-widened; the miss stands, and the integration notes give it (section
-10). ``make handoff`` exits with 2 on it.
+Before the output tables were measured at the pins, the clock-to-output
+arcs had a tolerance of 2 ps or 2%, since the model left out the wire to
+the pin. On the final database of run R3 they came out 0.6 to 2.3 ps
+shorter than the block's, and every other item agreed within 0.01 ps (136
+items passed). On run R5's final database (eco 6_final.odb) that model
+missed two items, the ``scan_out[0]`` arc of the two ``shift`` models,
+343.6 ps against the block's 352.2 ps at SS and 205.3 ps against 219.2 ps
+at FF, because the scan-out buffers sit beside their chain's last flop
+(doc/plan.rst, section 6.1) and the wire to the pin is long. With the
+tables measured at the pins (commit 8fb7bf8) and the tolerance of every
+arc at 1 ps or 1%, ``make handoff`` on the same database passed 136 of 136
+items; the largest difference of an output arc was 0.12 ps
+(``patch_tready``, ``func`` SS), and ``scan_out[0]`` came out at 352.29 ps
+against 352.22 ps (SS) and 219.18 ps against 219.18 ps (FF).
+
+The measured tables show what the old ones hid: the scan outputs leave the
+block with slow edges. Into 10 fF at SS, 14 of the 20 ``scan_out`` pins
+switch in more than 320 ps, the slowest (``scan_out[13]``) in 703 ps, and
+at FF 7 of them, up to 619 ps; every other output switches within 243 ps
+at SS. The wire from the buffer beside the chain's last flop to the pin
+is long, and no limit checks the slew at an output pin, since the
+constraints set none (integration notes, section 10).
 
 The check was seen to fail on three damaged copies of the ``func`` SS
 model of run R3's tree stage (4_cts.odb). With the setup of
