@@ -102,6 +102,15 @@ file named in the last column.
    R5      5e97ca8     sign-off,     +15.1         0             +2.7 (FF)  0         0        10,468      r4_r5_closure.rst
                        released                                             (global)           (cells)
                        layout, PASS
+   R6      8fb7bf8     make          +15.1         0             +2.7 (FF)  0         0        10,468      r6_clean_signoff.rst
+                       signoff,                                             (global)           (cells)
+                       clean
+                       checkout,
+                       PASS
+   T3 v1   (uncom-     global route  +0.3          0             +9.5       0         -        16,216      r6_clean_signoff.rst
+           mitted)
+   T3 v2   (uncom-     global route  -0.6          -0.001        +6.6       0         -        16,252      r6_clean_signoff.rst
+           mitted)
    ======  ==========  ============  ============  ============  =========  ========  =======  ==========  =======================
 
 C1 ran on the RTL before the power change (b9bd5a2) with flow settings
@@ -114,4 +123,7 @@ named, or its uncommitted forerunners (r1_eco.rst). R2 ran commit
 4e5f934 with the three setting changes of r2_global_route.rst, which are
 not on main. R3 ran f95be01 from an empty build folder, with an obsolete
 tree-builder flag in its tree stage that changed nothing (r3_closure.rst,
-section 1); R3a ran 645d8bc to global routing in a copy of R3's folder.
+section 1); R3a ran 645d8bc to global routing in a copy of R3's folder. R6
+is ``make signoff`` as one command on a fresh clone of 8fb7bf8 and
+repeats R5's databases byte for byte; T3 ran copies of 8fb7bf8 with the
+scan-output changes of r6_clean_signoff.rst, section 4, at 4 threads.

@@ -24,39 +24,47 @@ standard cells spread over the rest of the core.
 
 ## Status
 
-**Release 1.0 is signed off.** Release 1.0 is commit 5e97ca8. The full
-`signoff run` on its build ended **SIGNOFF PASS jauja_bc: 29 passed**
-(not applicable: frozen, antenna, levels, faults, and record while it
-was being written), and `signoff run --release` on the same build ended
-**SIGNOFF PASS jauja_bc: 30 passed** (record 18 of 18 within 2%, 10 min
-16 s at `-j 12`; runs/r4_r5_closure.rst, sections 7 and 8).
-signoff/pending is empty. The project's own checks pass on the same
-layout; the hand-off model check misses 2 of its 136 items (below).
+**Release 1.1 is signed off, from one `make signoff` on a clean
+checkout.** Release 1.1 is commit 8fb7bf8: the layout of release 1.0
+with the hand-off models' output arcs measured at the pins. One `make
+signoff` on a fresh clone of 8fb7bf8 with no build folder (run R6,
+runs/r6_clean_signoff.rst) ran synthesis to GDS at the pinned 12 threads,
+the repair round, the hand-off views, the full sign-off and the project's
+own checks in **2 h 26 min 29 s** and exited 0: the sign-off ended
+**SIGNOFF PASS jauja_bc: 30 passed** (not applicable: frozen, antenna,
+levels, faults; record 18 of 18 within 2%, rebuilt views 5 of 5), `make
+handoff` passed 136 of 136 items, and every own check passed.
+`signoff run --release` on R6's build then ended **SIGNOFF PASS
+jauja_bc: 30 passed** (record 18 of 18; 35 min 45 s at `-j 3`, beside a
+trial's routing). signoff/pending is empty.
+
+R6 repeats run R5 exactly: its databases equal R5's byte for byte at every
+stage compared, from synthesis to the released 6_final.odb, its GDS
+differs only in the dates of its records, and its sign-off figures equal
+R5's to the last digit. The figures below therefore hold for both; they
+are quoted as R5's where they were first measured. Release 1.0 (commit
+5e97ca8) is the same layout with the earlier models, whose clock-to-output
+arcs left out the wire from the last driver to the pin (2 of 136 items of
+the model check missed).
 
 **RTL freeze**: the RTL is frozen at commit 16f8a68 (doc/plan.rst,
 section 7.5). The die is 205.632 x 146.880 um (30,203 um2, aspect 1.400),
 the core 201.312 x 142.560 um; the frozen netlist fills 52.8% of the core
 at floorplan and 56.5% when routed (run R5).
 
-**How the released layout was built** (run R5, runs/r4_r5_closure.rst):
-`make signoff` was started from an empty build folder at commit 667e486
-at 12 threads. It stopped after placement (13 min 48 s) at the project's
-floorplan check, whose walk along the scan chains did not pass the new
-delay cell at each `scan_in`; the walk was fixed (9be815b, no stage input
-changed) and the recipe went on from the placed database: `make gds` (71
-min 50 s, of which detailed routing 53 min 29 s with no violation after
-five passes), then `make eco-vt` (6 min 10 s), `make handoff` (6 min 16
-s), the full `signoff run` (12 min 49 s at `-j 10`, with `--record`), the
-own checks (13 min 18 s) and `make power-reports`. The flow took 85 min
-38 s from the empty folder to GDS, and the recipe's steps add up to about
-2 h 10 min run one after another; `make signoff` as one uninterrupted
-command on the released commit was not run. The repair round `make eco-vt` (scripts/eco_vt.tcl) is part of
-`make signoff`: it swapped ten cells to the SLVT flavour of the same
-footprint (three scan-out buffers for slew, seven clock buffers above two
-array registers for hold at FF) with no wire moved, and sign-off judges
-its result, the flow variant eco.
+**How the released layout is built**: `make signoff` runs `make gds` at
+12 threads from an empty build folder (R6: 99 min 57 s, of which detailed
+routing 59 min 16 s with no violation after five passes, slower than R5's
+53 min 29 s because a 4-thread trial ran beside it), then `make eco-vt`
+(6 min 27 s), `make handoff` (about 7.5 min), the full `signoff run` at
+`-j 8` (16 min 21 s), the own checks (about 16 min) and `make
+power-reports`. The repair round `make eco-vt` (scripts/eco_vt.tcl)
+swaps ten cells to the SLVT flavour of the same footprint (three scan-out
+buffers for slew, seven clock buffers above two array registers for hold
+at FF) with no wire moved, and sign-off judges its result, the flow
+variant eco.
 
-Closed (run R5, released layout):
+Closed (runs R5 and R6, released layout):
 
 - Function: bench, coverage, mutants (96.7%; 86.7% by the main bench
   alone), gate-level runs, equivalence, RTL match, structure and
@@ -75,16 +83,18 @@ Closed (run R5, released layout):
 
 Open, weak or not done:
 
-- The hand-off check (`make handoff`) passes 134 of 136 items: the
-  `shift` models give `scan_out[0]` 8.6 ps (SS) and 13.9 ps (FF) less
-  clock-to-output than the block, since the scan-out buffer now sits
-  beside its chain's last flop and the model leaves out the wire to the
-  pin (doc/views.rst, section 2). The check was not widened.
+- The scan outputs leave the block with slow edges. The models, now
+  measured at the pins, show 14 of the 20 `scan_out` pins switching in
+  more than 320 ps into 10 fF at SS, the slowest (`scan_out[13]`) in
+  703 ps (7 at FF, up to 619 ps); every other output switches within
+  243 ps. The wire from the buffer beside each chain's last flop to its
+  pin is long, and no limit checks the slew at an output pin, since the
+  constraints set none. Trial T3 (buffers at both ends, repeaters every
+  80 um, a 320 ps limit on the outputs in the SDC) brought them to about
+  70 ps at global route; it is not on main (runs/r6_clean_signoff.rst,
+  section 4). The chip must buffer these pins at the block's edge.
 - Narrow margins: hold +2.7 ps at FF (by the repair round), data slew
   318.4 ps against 320 ps at SS, quarter-load power 39.7% against 40%.
-- `make signoff` on the released commit as one command from a clean
-  checkout was not run (above); its steps were run one after another at
-  the pinned 12 threads, the sign-off run at `-j 10` instead of 8.
 - The repair round with rerouting (`make eco`) does not converge (run
   R3); the router's own checker finds 735 violations on an unchanged
   final database that the flow's router had ended with none
@@ -95,7 +105,9 @@ Open, weak or not done:
   array-branch delay and the repair close timing around it, but it is
   the project's own target and it is not met.
 - The tree stage's hold repair inserted 1,320 hold buffers in run R5
-  against 437 in run R4; why was not traced.
+  (1,299 endpoints short of its 10 ps margin) against 437 in run R4, and
+  102 in trial T3 v2 with 1,360 such endpoints; why the counts differ so
+  much was not traced.
 - The cell count is 78,094 after synthesis against the first estimate of
   50,000, within the limit of 100,000 (doc/plan.rst, section 8.2).
 
@@ -103,7 +115,9 @@ Open, weak or not done:
 
 Each figure names the run that made it. Sign-off figures come from the
 full `signoff run` on R5's released layout (RTL of 16f8a68, flow of
-9be815b, repair round of 2457011); the flow figures from the runs in
+9be815b, repair round of 2457011), which run R6, one `make signoff` on a
+clean clone of 8fb7bf8, built again byte for byte and judged with the
+same figures to the last digit; the flow figures from the runs in
 runs/README.rst.
 
 | Target | Limit | Measured | Run, commit |
@@ -120,8 +134,8 @@ runs/README.rst.
 | Die area (fixed at RTL freeze) | 30,203 um2 | 30,203 um2 | signoff goals, R5 |
 | Pins on their edges, M7 bands | all, 3 of a ninth | 225 of 225, 3 of 22.37 um | check_floorplan, R5 |
 | Global-route overflow | 0 | 0 | R5 |
-| Detailed routing | 0 violations, well under 2 h | 0 after 5 passes, 53 min 29 s (12 threads) | R5 |
-| Flow, empty folder to GDS | - | 85 min 38 s (12 threads) | R5 |
+| Detailed routing | 0 violations, well under 2 h | 0 after 5 passes, 53 min 29 s (R5), 59 min 16 s (R6, beside a trial) at 12 threads | R5, R6 |
+| Flow, empty folder to GDS | - | 85 min 38 s (R5), 98 min 52 s (R6, beside a trial) at 12 threads | R5, R6 |
 | Scan chains | at most 500 flops, one clock each | 20 chains, longest 435, shift simulation passes | R5 final database |
 | Flops behind clock gates | at least 92% | 99.7% | scripts/gating_share.py, R5 |
 | SLVT share of cells | at most 28% | 16.1% | scripts/vt_share.py, R5 |
@@ -137,7 +151,9 @@ runs/README.rst.
 | Static IR drop | at most 3% | 1.34% (9.4 mV) | signoff ir, R5 |
 | DRC, LVS, routing | clean | pass, pass, 0 violations | signoff drc, lvs, routing, R5 |
 | Power at the workload | - | 52.8 mW (SRAMs 40.0, clock 3.3) | signoff power, R5 |
-| Hand-off model check | all items | 134 of 136 (`scan_out[0]`, shift) | make handoff, R5 |
+| Hand-off model check | all items | 136 of 136 (output arcs within 0.12 ps) | make handoff, R6 (8fb7bf8) |
+| `make signoff` from a clean checkout | under 5 h, one command | 2 h 26 min 29 s, exit 0, SIGNOFF PASS | R6 (8fb7bf8) |
+| Output transition at the pins, 10 fF, SS | none set | `scan_out` up to 703 ps, others up to 243 ps | timing models, R6 |
 
 ## Use
 
