@@ -19,8 +19,9 @@ listed in the jauja_bc hand-off views (section 1).
 Every figure below names the database that gave it. Run R5 (frozen RTL
 of 16f8a68, flow of commit 9be815b, repair round of commit 2457011) is the
 current run, as recorded in "Runs R4 and R5: the array's branch later,
-SRAM clocks on own buffers". Its final database is that of the flow
-variant eco (build/flow/results/asap7/jauja_bc/eco/6_final.odb), the
+SRAM clocks on own buffers"; run R6, one ``make signoff`` on a clean
+checkout of commit 8fb7bf8, built the same databases and views byte for
+byte. Its final database is that of the flow variant eco (build/flow/results/asap7/jauja_bc/eco/6_final.odb), the
 routed layout after ``make eco-vt``, which sign-off judges. The views, the
 clock figures and the power figures come from it through ``make handoff``
 and ``make power-reports``. Run R3 (flow of commit f95be01) is the run
@@ -331,8 +332,11 @@ and kind.
 10. Open items
 ==============
 
-Release 1.0 is signed off: sign-off ended SIGNOFF PASS on run R5's final
-layout (runs/r4_r5_closure.rst). What the chip team must still know, the
+Release 1.1 (commit 8fb7bf8) is signed off: one ``make signoff`` on a
+clean checkout (run R6) built R5's final layout again byte for byte, and
+sign-off ended SIGNOFF PASS on it, with ``--release`` too
+(runs/r6_clean_signoff.rst). Release 1.0 (commit 5e97ca8) is the same
+layout with the earlier timing models. What the chip team must still know, the
 narrow margins and the estimates, is given in the following table, with
 the database that gave each.
 
