@@ -111,6 +111,14 @@ file named in the last column.
            mitted)
    T3 v2   (uncom-     global route  -0.6          -0.001        +6.6       0         -        16,252      r6_clean_signoff.rst
            mitted)
+   T3 v2   (uncom-     detailed      -             -             -          -         0        -           r6_clean_signoff.rst
+           mitted)     route, 7
+                       passes
+   T3 v2   (uncom-     sign-off,     +7.2          0             +2.5 (FF)  0         0        10,515      r6_clean_signoff.rst
+           mitted)     after                                                (global)           (cells)
+                       eco-vt;
+                       views not
+                       built
    ======  ==========  ============  ============  ============  =========  ========  =======  ==========  =======================
 
 C1 ran on the RTL before the power change (b9bd5a2) with flow settings

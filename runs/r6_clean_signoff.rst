@@ -173,3 +173,53 @@ of ``scan_out[19]``'s pin buffer at 279 ps estimated, within the flow's
 The tree stage's hold repair found 1,299 endpoints short of its 10 ps
 margin on R5 and 1,360 on T3 v2; the buffer counts differ far more than
 that, and why was not traced.
+
+T3 v2 then went on from its global-routed database with ``make gds
+NUM_CORES=12`` and ``make eco-vt NUM_CORES=12``, beside R6's release run
+and a ``make test``. Detailed routing took 62 min 22 s::
+
+    [INFO DRT-0199]   Number of violations = 17724.
+    [INFO DRT-0199]   Number of violations = 1637.
+    [INFO DRT-0199]   Number of violations = 836.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The flow's final report gave setup +7.2 ps; the repair round found hold
+at -0.27 ps and swapped two clock buffers to SLVT::
+
+    pass  eco_vt: setup 7.22 ps, hold 2.52 ps, 2 cells swapped
+
+``signoff run -j 12`` on T3's layout (the flow variant eco, 11 min 42 s)::
+
+    SIGNOFF FAIL jauja_bc (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+
+The one failure is expected: no hand-off views were built for the trial,
+so the committed ones, R5's, differ. The record check passed (18 of 18
+within 2%).
+
+.. table:: Trial T3 v2 routed, against R5's released layout (sign-off)
+
+   ===================================  ======================  ======================
+   Figure                               R5 (release 1.0, 1.1)   T3 v2
+   ===================================  ======================  ======================
+   setup, func SS / TT / FF             +15.1 / +214.5 /        +7.2 / +203.6 /
+                                        +266.3 ps               +258.9 ps
+   hold, func SS / TT / FF              +21.1 / +14.5 / +2.7    +22.6 / +8.3 / +2.5
+                                        ps                      ps
+   worst slew, SS                       318.4 ps (a flop's      267.8 ps
+                                        scan input)             (``call_data[18]``)
+   slowest ``scan_out`` pin, SS, 10 fF  703 ps (model)          69.3 ps
+   clock-pin slew, TT                   57.2 ps                 54.3 ps
+   power at the workload                52.77 mW                52.80 mW
+   IR drop                              1.34%                   1.34%
+   cell area                            10,468 um2              10,515 um2
+   wire                                 424,003 um              422,956 um
+   ===================================  ======================  ======================
+
+The slowest ``scan_out`` pin of T3 is from OpenSTA on sign-off's SS
+parasitics with the ``func`` constraints; its worst slew is now taken
+over the output pins too, since T3's constraints limit them. T3 ran its
+stages before detailed routing at 4 threads, so ``make signoff`` at 12
+threads need not give the same layout; it is not on main.

@@ -89,10 +89,14 @@ Open, weak or not done:
   703 ps (7 at FF, up to 619 ps); every other output switches within
   243 ps. The wire from the buffer beside each chain's last flop to its
   pin is long, and no limit checks the slew at an output pin, since the
-  constraints set none. Trial T3 (buffers at both ends, repeaters every
-  80 um, a 320 ps limit on the outputs in the SDC) brought them to about
-  70 ps at global route; it is not on main (runs/r6_clean_signoff.rst,
-  section 4). The chip must buffer these pins at the block's edge.
+  constraints set none. Trial T3 (a BUFx4 beside the last flop, BUFx4
+  repeaters every 80 um, a BUFx2 at the pin, and a 320 ps limit on the
+  outputs in the SDC) routed with no violation and brought the slowest
+  `scan_out` pin to 69.3 ps; its sign-off failed only on the views,
+  which were not built for it (setup +7.2 ps, hold +2.5 ps at FF, worst
+  slew 267.8 ps). It ran partly at 4 threads and is not on main
+  (runs/r6_clean_signoff.rst, section 4). Until it lands, the chip must
+  buffer these pins at the block's edge.
 - Narrow margins: hold +2.7 ps at FF (by the repair round), data slew
   318.4 ps against 320 ps at SS, quarter-load power 39.7% against 40%.
 - The repair round with rerouting (`make eco`) does not converge (run
@@ -173,7 +177,9 @@ tb/jauja_bc_tb_probes.sv) beside the flow through global placement with
 its placement and floorplan checks, and then `signoff run --early` on the
 placed database. `.ci/run` installs what it needs and calls it. CI took
 20.6 minutes on commit 9414aba; `make test` took 14 min 42 s in a fresh
-clone of commit 73a5ea7 on this machine, with an empty HOME.
+clone of commit 73a5ea7 on this machine, with an empty HOME, and 17 min
+55 s (`test_all: 4 passed, 0 failed`) in a fresh clone of commit ee589d9,
+beside a 12-thread routing run.
 
 Other targets: `make cases` regenerates tests/cases/ from the model,
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route` and
