@@ -165,14 +165,24 @@ of ``scan_out[19]``'s pin buffer at 279 ps estimated, within the flow's
    hold WNS                     +9.5 ps       +9.5 ps       +6.6 ps
    overflow                     0             0             0
    design area                  16,204 um2    16,216 um2    16,252 um2
-   hold buffers, tree stage     1,320         848           102
+   hold buffers reported, tree  1,320         848           102
+   hold cells in the database,  383           not kept      434
+   after the tree stage
+   hold cells in the database,  465           498           494
+   after global route
    slew at the scan-out pins    up to 589 ps  up to 74 ps   up to 71 ps
    slowest scan-out cell input  -             279 ps        82 ps
    ===========================  ============  ============  ============
 
-The tree stage's hold repair found 1,299 endpoints short of its 10 ps
-margin on R5 and 1,360 on T3 v2; the buffer counts differ far more than
-that, and why was not traced.
+The count of hold buffers that the tree stage's repair reports
+(``RSZ-0032 Inserted N hold buffers``) is not the count that stays in the
+database: counted by their names (``hold`` and a number), R5's 4_cts.odb
+holds 383 (366 HB4 delay cells, 16 BUFx2), with numbers from 5656 to 6974,
+so that most of the 1,320 were taken out again within the same repair;
+T3 v2 reported 102 and holds 434, the running count in its log having
+dropped from 649 to 7 part way while the area kept growing; R4 reported
+437 and holds 528. The 1,320 of R5, listed as an open item since R5, are
+thus no rise in the cells that the tree stage leaves.
 
 T3 v2 then went on from its global-routed database with ``make gds
 NUM_CORES=12`` and ``make eco-vt NUM_CORES=12``, beside R6's release run

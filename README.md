@@ -80,6 +80,13 @@ Closed (runs R5 and R6, released layout):
   load (limits 15% and 40%), 99.7% of flops behind clock gates, SLVT
   16.1%, scan shift on 20 chains, no unknown control output, history
   latency 3.
+- The hand-off views: `make handoff` passes 136 of 136 items, the
+  models' output arcs measured at the pins (run R6).
+- The tree stage's hold buffers, an open item since run R5: its repair
+  reported 1,320 against 437 on run R4, but counted in the databases
+  R5's tree stage left 383 hold cells and R4's 528; the message counts
+  cells that the repair took out again (runs/r6_clean_signoff.rst,
+  section 4).
 
 Open, weak or not done:
 
@@ -108,10 +115,6 @@ Open, weak or not done:
   registers arrive about 80 ps before those behind one gate at SS. The
   array-branch delay and the repair close timing around it, but it is
   the project's own target and it is not met.
-- The tree stage's hold repair inserted 1,320 hold buffers in run R5
-  (1,299 endpoints short of its 10 ps margin) against 437 in run R4, and
-  102 in trial T3 v2 with 1,360 such endpoints; why the counts differ so
-  much was not traced.
 - The cell count is 78,094 after synthesis against the first estimate of
   50,000, within the limit of 100,000 (doc/plan.rst, section 8.2).
 
