@@ -158,8 +158,9 @@ met every target of doc/plan.rst, section 5.3: port registers -25.1 to
 +17.3 ps about the mean at SS (none over), every clock pin within 54.3
 ps at TT, the six SRAM clock pins 61 to 130 ps ahead of the mean at SS.
 Its repair ended at -4.3 ps setup (TNS -0.031 ns) and +5.6 ps hold with
-1,320 hold buffers (R4: 437; why so many more was not traced). Global
-routing had no overflow (M2 60.0%, M3 36.9%), and its repair ended at
+1,320 hold buffers reported (R4: 437; the database holds 383, as
+r6_clean_signoff.rst, section 4, found later). Global routing had no
+overflow (M2 60.0%, M3 36.9%), and its repair ended at
 -1.1 ps setup (TNS -0.002 ns) and +9.5 ps hold, 16,204 um2 (56%).
 Detailed routing left 17,505 violations after its first pass (R3: 18,619)
 and none after five passes::
