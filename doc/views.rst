@@ -164,4 +164,7 @@ with the file cut short it reported the file unreadable. On a copy of the
 final LEF of run R3 with band 2 obstructed and one M8 strap of VDD left
 out, it reported both. Each time it exited with 1. The views script
 itself stopped on a copy of the floorplan database with one M7 wire drawn
-inside band 1.
+inside band 1. With the output tables measured at the pins and the tolerance at
+1 ps, a copy of the ``shift`` SS model of run R5's final database with
+5 ps added to the rising table of ``scan_out[0]`` was reported at
+357.29 ps against the block's 352.22 ps, and the check exited with 1.
