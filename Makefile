@@ -148,39 +148,59 @@ cases:
 # Test command and sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: test signoff own-checks
+.PHONY: test signoff signoff-steps own-checks
 
 # Model tests, bench, coverage and mutants, the flow through placement with
 # its checks, and the early sign-off run on the placed database
 test:
 	scripts/test_all.sh
 
-# The project's own checks on the final database
+# The project's own checks on the final database. Each runs even after an
+# earlier one failed; the target names the failed ones and fails.
+OWN_CHECKS := "$(PYTHON) scripts/fourstate_sim.py" "$(PYTHON) scripts/gating_share.py" \
+              "$(PYTHON) scripts/vt_share.py" "$(PYTHON) scripts/history_latency.py" \
+              "scripts/scan_shift_sim.sh" "$(PYTHON) scripts/power_ratio.py"
 own-checks:
-	$(PYTHON) scripts/fourstate_sim.py
-	$(PYTHON) scripts/gating_share.py
-	$(PYTHON) scripts/vt_share.py
-	$(PYTHON) scripts/history_latency.py
-	scripts/scan_shift_sim.sh
-	$(PYTHON) scripts/power_ratio.py
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "$$check"; $$check || failed="$$failed $${check##* }"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAILED:$$failed"; exit 1; fi
 
 # From a clean build folder to GDS at 12 threads (pinned, so that the run
 # repeats exactly), the metal-free repair round (eco-vt, the flow variant
-# eco, which sign-off judges), then the full sign-off run, the hand-off
-# views and the project's own checks on that layout; make continues past a
-# failure of the later steps so that every figure is reported. The repair
+# eco, which sign-off judges), then signoff-steps on that layout. The repair
 # round with rerouting (make eco) is not part of it: its router stopped
 # with DRT-1231 on run R1 (runs/r1_eco.rst) and did not converge on run R3
-# (runs/r3_closure.rst, section 6).
+# (runs/r3_closure.rst, section 6). A failed flow stage or repair round
+# stops the run, since nothing after it has a layout to judge.
 ECO_ODB := $(BUILD_DIR)/results/asap7/jauja_bc/eco/6_final.odb
 signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) --no-print-directory gds NUM_CORES=12
 	$(MAKE) --no-print-directory eco-vt NUM_CORES=12
-	-$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(ECO_ODB)
-	-signoff run signoff/jauja_bc.toml -j 8 --out build/signoff/jauja_bc
-	-FLOW_VARIANT=eco $(MAKE) --no-print-directory -k own-checks
-	-FLOW_VARIANT=eco $(MAKE) --no-print-directory power-reports HANDOFF_ODB=$(ECO_ODB)
+	$(MAKE) --no-print-directory signoff-steps
+
+# The steps that judge and describe the final layout: the hand-off views,
+# the full sign-off run, the project's own checks and the power reports.
+# Every step runs, so that every figure is reported, even after an earlier
+# one failed; the sign-off run counts as passed only with SIGNOFF PASS as
+# its verdict (OPEN and PARTIAL exit 0). The target then names each failed
+# step and fails, so that make exits non-zero.
+SIGNOFF_TOML ?= signoff/jauja_bc.toml
+SIGNOFF_LOG  ?= $(PROJECT_DIR)/build/signoff/jauja_bc.out
+signoff-steps:
+	@failed=""; \
+	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(ECO_ODB) || failed="$$failed handoff"; \
+	mkdir -p $(dir $(SIGNOFF_LOG)); \
+	signoff run $(SIGNOFF_TOML) -j 8 --out build/signoff/jauja_bc >$(SIGNOFF_LOG) 2>&1; \
+	status=$$?; cat $(SIGNOFF_LOG); \
+	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1); \
+	case "$$status:$$verdict" in 0:"SIGNOFF PASS"*) ;; *) failed="$$failed signoff-run($$status:$${verdict:-no verdict})";; esac; \
+	FLOW_VARIANT=eco $(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	FLOW_VARIANT=eco $(MAKE) --no-print-directory power-reports HANDOFF_ODB=$(ECO_ODB) || failed="$$failed power-reports"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAILED steps:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # Layout picture of the README (PNG, reduced to 640 pixels and 32 colours)
 PICTURE_ODB ?= $(RESULTS)/6_final.odb

@@ -48,6 +48,11 @@ if {!$scan_en_free} {
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# Output transition at the pins, into the 10 fF above: 320 ps, the largest
+# input transition of the cell library at every corner, which a chip's cell
+# at the pin must stay within. Without it neither the flow nor sign-off
+# judged the pins: release 1.1's models gave scan_out[13] 703 ps at SS.
+set_max_transition 320 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

@@ -78,6 +78,11 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export SCAN_MAX_LENGTH       = 500
+# Longest stretch of wire from a chain's last flop to its scan_out pin
+# between two of the port's buffers (flow/port_buffers.tcl): a BUFx4 and its
+# 80 um of M2 to M5 wire switch well within the 320 ps output limit at SS
+# (trial T3: slowest scan_out pin 69.3 ps at SS at global route and routed)
+export JBC_SCAN_OUT_STRETCH_UM = 80
 
 # ------------------------------------------------------------------------------
 # Clock tree
