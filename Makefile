@@ -218,8 +218,10 @@ picture:
 # Views of HANDOFF_ODB for the chip in HANDOFF_DIR: the GDS that sign-off
 # reads, abstract LEF, netlist, SPEF, the SDC of both modes and a Liberty
 # model per mode at SS and FF, each model read back and compared with the
-# block. A routed database without its own SPEF is extracted afresh. The
-# four models are made side by side, two threads each.
+# block, and every output's transition in the models at the constraints'
+# load held to their output limit (scripts/output_transitions.py). A routed
+# database without its own SPEF is extracted afresh. The four models are
+# made side by side, two threads each.
 HANDOFF_ODB    ?= $(RESULTS)/6_final.odb
 HANDOFF_DIR    ?= $(PROJECT_DIR)/build/handoff
 HANDOFF_STEM   := $(basename $(HANDOFF_ODB))
@@ -245,6 +247,7 @@ handoff:
 	for model in $(HANDOFF_MODELS); do \
 	  $(HANDOFF_RUN) RUN_SCRIPT=$(PROJECT_DIR)/scripts/handoff_check.tcl RUN_LOG_NAME_STEM=check_$$model \
 	    HANDOFF_MODEL=$$model || echo $$model >>$(HANDOFF_DIR)/check/failed; done
+	$(PYTHON) scripts/output_transitions.py $(HANDOFF_DIR) || { mkdir -p $(HANDOFF_DIR)/check; echo output_transitions >>$(HANDOFF_DIR)/check/failed; }
 	test -f $(HANDOFF_STEM).gds || { echo "FAIL  missing $(HANDOFF_STEM).gds"; exit 1; }
 	cp $(HANDOFF_STEM).gds $(HANDOFF_DIR)/jauja_bc.gds
 	cmp $(HANDOFF_STEM).gds $(HANDOFF_DIR)/jauja_bc.gds
