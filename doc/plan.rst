@@ -515,14 +515,46 @@ flops. The ``func`` mode holds ``scan_en`` at 0. The
 ``shift`` mode leaves it free, so that shift paths through the clock gates
 are timed. Every clock gate has its test enable on ``scan_en``.
 
-Each scan port gets a cell of its own next to its chain's flop when the
-chains are stitched (flow/port_buffers.tcl): an HB4 delay cell at
-``scan_in`` beside the chain's first flop, whose extra delay gives the
-shift-in path a hold margin that survives routing (run R3 missed it by
-16.4 ps at SS with a BUFx2 at the pin, with more than 400 ps of setup to
-spare), and a BUFx2 at ``scan_out`` beside the last flop, which then
-drives the wire to the pin (R3: 345.8 ps of slew at SS where an SDFHx1
-drove 83 um to a buffer at the pin).
+Each scan port gets cells of its own when the chains are stitched
+(flow/port_buffers.tcl). A ``scan_in`` gets an HB4 delay cell beside the
+chain's first flop, whose extra delay gives the shift-in path a hold
+margin that survives routing (run R3 missed it by 16.4 ps at SS with a
+BUFx2 at the pin, with more than 400 ps of setup to spare). A
+``scan_out`` gets a BUFx4 beside the chain's last flop, BUFx4 repeaters
+on the straight line to the pin, so that no stretch of wire between two
+of the port's cells is longer than 80 um (Manhattan), and a BUFx2 at the
+pin, which drives the chip's load. The constraints limit the transition
+at every output pin to 320 ps into 10 fF, so that the flow repairs it and
+sign-off judges it.
+
+The long line to the pin follows from the floorplan. All 41 scan pins
+lie within 23 um of each other on the south edge (``scan_in`` at x = 14.9
+to 25.9 um, ``scan_out`` at x = 26.5 to 37.4 um), while the chains are
+stitched by gated clock net and serpentine columns over the whole core.
+On the placed database of run R7 the chains' last flops lie 53 to 273 um
+(Manhattan) from their pins, 19 of the 20 further than 80 um. Three
+remedies were weighed on that placement:
+
+* Joining each chain to the ``scan_out`` pin nearest its last flop
+  (and ``scan_in`` likewise) shortens no line by more than 10.9 um, the
+  width of the pin group, and leaves the longest at 271 um.
+* Ending each chain at its flop nearest the pins would leave 12 of the 20
+  chains more than 80 um away (up to 242 um), since each chain's flops
+  lie in one region of the core, and it would break the order by gated
+  clock net that keeps the shift paths' hold and skew in bounds.
+* Buffering the line, as above, serves every chain, keeps the stitch's
+  rules (order by gated clock net, a synchronizer's two stages together,
+  no chain ending on a first stage) and adds 73 cells for the 20 outputs
+  on R7 (20 BUFx4 at the flops, 33 BUFx4 repeaters, 20 BUFx2 at the
+  pins).
+
+Release 1.1 drove the whole line from one BUFx2 beside the last flop: its
+measured models gave 14 of the 20 ``scan_out`` pins more than 320 ps into
+10 fF at SS, the slowest 703 ps. Driven from a BUFx4 (R3 gave an SDFHx1
+driving 83 um 345.8 ps at SS), 80 um of wire keeps each stretch well
+within the limit even with the global router's estimate reading 14 to 19%
+below the routed slew (run R5). The last flops are functional registers,
+so these buffers switch in the ``func`` mode as well.
 
 6.2 Clock gating
 ----------------

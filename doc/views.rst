@@ -49,6 +49,8 @@ against are given in the following table.
    gating_share.log,          output of scripts/gating_share.py    scripts/power_reports.py         -
    power_ratio.log            and, when it had to run,
                               scripts/power_ratio.py
+   output_transitions.txt     each output's slower transition at   scripts/output_transitions.py    the output limit of the constraints
+                              10 fF in each of the four models                                      (320 ps); the target fails on a pin over
    check/                     reference figures, the raw LEF and   the scripts above                -
                               Liberty, the models' test tops
    work/                      logs of each OpenROAD run            the flow's ``make run``          -
@@ -148,13 +150,22 @@ items; the largest difference of an output arc was 0.12 ps
 (``patch_tready``, ``func`` SS), and ``scan_out[0]`` came out at 352.29 ps
 against 352.22 ps (SS) and 219.18 ps against 219.18 ps (FF).
 
-The measured tables show what the old ones hid: the scan outputs leave the
-block with slow edges. Into 10 fF at SS, 14 of the 20 ``scan_out`` pins
-switch in more than 320 ps, the slowest (``scan_out[13]``) in 703 ps, and
-at FF 7 of them, up to 619 ps; every other output switches within 243 ps
-at SS. The wire from the buffer beside the chain's last flop to the pin
-is long, and no limit checks the slew at an output pin, since the
-constraints set none (integration notes, section 10).
+The measured tables showed what the old ones hid: release 1.1's scan
+outputs left the block with slow edges. Into 10 fF at SS, 14 of the 20
+``scan_out`` pins switched in more than 320 ps, the slowest
+(``scan_out[13]``) in 703 ps, and at FF 7 of them, up to 619 ps; every
+other output switched within 243 ps at SS. The wire from the buffer beside
+the chain's last flop to the pin was long, and no limit checked the slew
+at an output pin, since the constraints set none. Release 1.2 buffers that
+line (doc/plan.rst, section 6.1), the constraints limit every output's
+transition to 320 ps, and ``make handoff`` holds the models to that limit:
+scripts/output_transitions.py takes each output pin's slower rise or fall
+transition at the constraints' load (10 fF, interpolated on the tables'
+load index) in each of the four models and fails on any over the
+constraints' ``set_max_transition``. Run on release 1.1's committed views
+it failed, as it should, with 42 pin transitions over 320 ps (the worst
+``scan_out[13]``, 703.1 ps in the ``func`` SS model), and on a folder
+without models it failed on the missing file.
 
 The check was seen to fail on three damaged copies of the ``func`` SS
 model of run R3's tree stage (4_cts.odb). With the setup of
