@@ -16,16 +16,16 @@ has its register port and scan ports on the south edge. The north edge has
 no pins. The views that the chip receives, and how each was checked, are
 listed in the jauja_bc hand-off views (section 1).
 
-Every figure below names the database that gave it. Run R5 (frozen RTL
-of 16f8a68, flow of commit 9be815b, repair round of commit 2457011) is the
-current run, as recorded in "Runs R4 and R5: the array's branch later,
-SRAM clocks on own buffers"; run R6, one ``make signoff`` on a clean
-checkout of commit 8fb7bf8, built the same databases and views byte for
-byte. Its final database is that of the flow variant eco (build/flow/results/asap7/jauja_bc/eco/6_final.odb), the
-routed layout after ``make eco-vt``, which sign-off judges. The views, the
-clock figures and the power figures come from it through ``make handoff``
-and ``make power-reports``. Run R3 (flow of commit f95be01) is the run
-before it, given where the two are compared.
+Every figure below names the database that gave it. Run R7 (frozen RTL
+of 16f8a68, flow of commit 5872187), one ``make signoff`` on a clean
+checkout, is the current run and gives release 1.2 (commit a21ae0d), as
+recorded in "Runs R7 and R8: scan outputs buffered to the pin, release
+1.2". Its final database is that of the flow variant eco
+(build/flow/results/asap7/jauja_bc/eco/6_final.odb), the routed layout
+after ``make eco-vt``, which sign-off judges. The views, the clock
+figures and the power figures come from it through ``make handoff`` and
+``make power-reports``. Run R5 (the layout of releases 1.0 and 1.1) is
+the run before it, given where the two are compared.
 
 The main figures are given in the following table.
 
@@ -39,9 +39,9 @@ The main figures are given in the following table.
    Routing layers used             M2 to M7 for signals, M8 and M9 for power   floorplan, every run
    Supply                          VDD and VSS, 0.7 V typical                  ASAP7
    Core clock                      938 ps (1.066 GHz) at SS 0.63 V 100 C       specification
-   Static drop inside the block    1.34% (9.4 mV)                              sign-off, run R5
-   Mean core clock insertion, SS   491.1 ps from the pin                       R5 eco 6_final.odb
-   Power at full load, engine      65.4 mW, of which SRAMs 40.1 mW (estimate)  R5 eco 6_final.odb
+   Static drop inside the block    1.34% (9.4 mV)                              sign-off, run R7
+   Mean core clock insertion, SS   480.3 ps from the pin                       R7 eco 6_final.odb
+   Power at full load, engine      65.4 mW, of which SRAMs 40.1 mW (estimate)  R7 eco 6_final.odb
    ==============================  ==========================================  ============================
 
 2. Outline and pins
@@ -86,7 +86,7 @@ east edges, x on the south edge).
 Bus bits follow each other in index order. The functions of the ports are
 given in the jauja_bc interface definition (section 1). Every output comes
 from a flop through a port buffer, and every input meets a buffer first
-(sign-off, run R5).
+(sign-off, run R7).
 
 3. Routing over the block
 =========================
@@ -148,8 +148,8 @@ specification (section 7.4).
 ---------------
 
 The supply may drop at most 3% from the chip's pads to any cell. Inside
-the block the drop was 1.34% (9.4 mV) at the workload's power in run R5,
-as in runs R1 and R3, measured by sign-off from the M9 pins with each 256x64 SRAM
+the block the drop was 1.34% (9.4 mV) at the workload's power in run R7,
+as in runs R1, R3 and R5, measured by sign-off from the M9 pins with each 256x64 SRAM
 taken at 3 mW and each 256x128 SRAM at 5 mW. That leaves 1.66% of the
 supply for the chip's grid up to the block's M9 pins, at each engine's
 own load.
@@ -184,25 +184,25 @@ latest) and the mean over the registers. The spread of the port registers,
 the first flops behind the data inputs and the last before the outputs,
 is given about that mean.
 
-.. table:: Insertion delay, run R5 eco 6_final.odb (extracted parasitics)
+.. table:: Insertion delay, run R7 eco 6_final.odb (extracted parasitics)
 
    ==========  ======  ==========  ==========  ==========  ==================================
    Clock       Corner  Earliest    Mean        Latest      Port registers about the mean
    ==========  ======  ==========  ==========  ==========  ==================================
-   core_clk    SS      365.7 ps    491.1 ps    613.3 ps    138, -14.8 to +25.5 ps
-   core_clk    FF      220.7 ps    296.3 ps    369.2 ps    138, -16.2 to +17.8 ps
-   cfg_clk     SS      113.7 ps    122.5 ps    133.7 ps    80, -6.7 to +11.2 ps
-   cfg_clk     FF      67.8 ps     72.2 ps     79.1 ps     80, -3.2 to +6.9 ps
+   core_clk    SS      362.2 ps    480.3 ps    567.7 ps    138, -18.7 to +28.9 ps
+   core_clk    FF      218.7 ps    289.7 ps    342.9 ps    138, -12.0 to +17.3 ps
+   cfg_clk     SS      113.9 ps    122.4 ps    132.2 ps    80, -6.3 to +9.8 ps
+   cfg_clk     FF      67.9 ps     72.1 ps     77.8 ps     80, -2.9 to +5.7 ps
    ==========  ======  ==========  ==========  ==========  ==================================
 
 Every figure starts at an ideal edge on the clock pin. The chip's own
-driver adds its delay into the pin's load, 21.5 fF on core_clk and 2.5 fF
+driver adds its delay into the pin's load, 19.9 fF on core_clk and 2.7 fF
 on cfg_clk at SS. The earliest arrivals are SRAM clock pins, which are
 hung ahead of the registers on purpose. Each port register must arrive within 30 ps or 5%
 of the period of the mean, whichever is larger, which is 46.9 ps for
 core_clk. These figures are ``make handoff``'s, taken without derates.
 Sign-off measures the same spread with its own method, and every port
-register of run R5 passed it.
+register of run R7 passed it (27.1 ps at worst at SS).
 
 5.3 Port budgets
 ----------------
@@ -227,8 +227,35 @@ after the pin, before the next such arrival.
 Chain 0 and its ports belong to cfg_clk, every other chain to core_clk.
 Each budget assumes a BUFx2 driving the input and 10 fF on the output.
 Every port meets its budgets in both modes at SS, TT and FF (sign-off, run
-R5); each ``scan_in`` reaches its chain through an HB4 delay cell, which
-keeps the shift-in hold with margin.
+R7); each ``scan_in`` reaches its chain through an HB4 delay cell, which
+keeps the shift-in hold with margin, and each ``scan_out`` leaves it
+through a BUFx2 at the pin, fed by a BUFx4 beside the chain's last flop
+and repeaters at most 80 um apart.
+
+The constraints limit the transition at every output pin to 320 ps into
+their 10 fF load, and sign-off judges it. The chip can expect the
+transitions of the following table, the slower of rise and fall at 10 fF
+in the timing models of run R7 (``make handoff``,
+build/handoff/output_transitions.txt lists every pin).
+
+.. table:: Output transitions at 10 fF, run R7 models
+
+   ======================  ==========================  ==========================
+   Outputs                 SS 0.63 V 100 C             FF 0.77 V 0 C
+   ======================  ==========================  ==========================
+   ``scan_out[0:19]``      66.5 to 68.9 ps             31.6 to 33.4 ps
+   ``call_data``,          97.2 to 269.2 ps                      53.4 to 127.7 ps
+   ``call_valid``
+   ``patch_tready``        217.0 ps                        102.0 ps
+   ``cfg_ack``,            192.0 to 222.9 ps                       87.9 to 104.1 ps
+   ``cfg_rdata``
+   every output            at most 269.2 ps            at most 127.7 ps
+                           (``call_data[18]``)         (``call_data[18]``)
+   ======================  ==========================  ==========================
+
+Release 1.1 drove each scan line from one BUFx2 beside the last flop, and
+its ``scan_out`` pins switched in up to 703 ps at SS (619 ps at FF); the
+chip no longer needs to buffer them at the block's edge.
 
 5.4 Timing models
 -----------------
@@ -290,72 +317,73 @@ of its own, and the sixteen share no register.
 =======
 
 Every flop except those of the two reset synchronizers is a scan flop, on
-20 chains of at most 500 flops each (8,333 flops in run R5, and every
+20 chains of at most 500 flops each (8,333 flops in run R7, and every
 chain shifted its pattern through in the project's simulation). Chain 0
 holds the ``cfg_clk`` flops and chains 1 to 19 the ``core_clk`` flops, and
 no chain mixes the clocks. ``scan_en`` high selects shift in both domains
 and opens every clock gate. In shift both clocks run at 10 ns. In
 functional mode ``scan_en`` must be held low. The chains are stitched by
-placement, so their order is known only from the final netlist.
+placement, so their order is known only from the final netlist. The last
+flop of each chain is a functional register, so the chain's scan-out
+buffers switch in functional mode as well: on run R7 its 73 cells drew
+0.09% of the standard-cell power at quarter load and 0.10% at the
+workload.
 
 9. Power
 ========
 
 The power of one engine and of sixteen at each bench workload is given in
 the following table. The figures come from sign-off's power check on run
-R5's final database (eco 6_final.odb), as scripts/power_ratio.py runs it for
+R7's final database (eco 6_final.odb), as scripts/power_ratio.py runs it for
 each workload, at TT 0.7 V 25 C in the ``func`` mode with extracted
 parasitics and the activity of the window that the bench prints for power.
 Sixteen engines are taken to run the same workload.
 
-.. table:: Power per engine and for sixteen, run R5 eco 6_final.odb
+.. table:: Power per engine and for sixteen, run R7 eco 6_final.odb
 
    ==========  ==============  ==============  ================  ============  =================
    Workload    Standard cells  Of which clock  SRAMs (estimate)  Engine        Sixteen engines
    ==========  ==============  ==============  ================  ============  =================
-   idle        1.39 mW         0.90 mW         40.01 mW          41.40 mW      662.4 mW
-   quarter     10.06 mW        3.24 mW         40.08 mW          50.14 mW      802.2 mW
-   workload    25.36 mW        5.84 mW         40.08 mW          65.44 mW      1,047.0 mW
+   idle        1.36 mW         0.87 mW         40.01 mW          41.37 mW      662.0 mW
+   quarter     10.03 mW        3.22 mW         40.08 mW          50.11 mW      801.7 mW
+   workload    25.32 mW        5.81 mW         40.08 mW          65.41 mW      1,046.5 mW
    ==========  ==============  ==============  ================  ============  =================
 
 The SRAM figures are estimates, because the fakeram models have a typical
 view only. Sign-off adds the specification's figure of each macro (3 mW
 for a 256x64 bank and 5 mW for a 256x128 bank, 22 mW per engine) to their
-Liberty power of about 18 mW. Quarter load draws 39.7% and idle 5.5% of
-the full-load standard-cell power (limits 40% and 15%, against 39.6% and
-5.2% in run R3), and 99.7% of the flops (8,313 of 8,337) sit behind a
+Liberty power of about 18 mW. Quarter load draws 39.6% and idle 5.4% of
+the full-load standard-cell power (limits 40% and 15%, against 39.7% and
+5.5% in run R5), and 99.7% of the flops (8,313 of 8,337) sit behind a
 clock gate. For the whole workload run rather than its power window,
-sign-off gave 52.8 mW, of which 3.3 mW in the clock network. The reports
+sign-off gave 52.7 mW, of which 3.2 mW in the clock network. The reports
 of ``make power-reports`` split each figure further by registers, logic
 and kind.
 
 10. Open items
 ==============
 
-Release 1.1 (commit 8fb7bf8) is signed off: one ``make signoff`` on a
-clean checkout (run R6) built R5's final layout again byte for byte, and
-sign-off ended SIGNOFF PASS on it, with ``--release`` too
-(runs/r6_clean_signoff.rst). Release 1.0 (commit 5e97ca8) is the same
-layout with the earlier timing models. What the chip team must still know, the
-narrow margins and the estimates, is given in the following table, with
-the database that gave each.
+Release 1.2 (commit a21ae0d) carries run R7's layout and views: one
+``make signoff`` on a clean checkout of commit 5872187 built it, and
+sign-off ended SIGNOFF PASS on it once its own views were committed
+(runs/r7_r8_release_1_2.rst). Release 1.1 (commit 8fb7bf8) is run R5's
+layout, whose scan outputs switched slowly at the pins. What the chip
+team must still know, the narrow margins and the estimates, is given in
+the following table, with the database that gave each.
 
-.. table:: Margins, misses of the views and estimates
+.. table:: Margins and estimates
 
    ========================================  ==============================================  ===================
    Item                                      Figure                                          Source
    ========================================  ==============================================  ===================
-   Hold slack, func and shift FF             +2.7 ps for the block alone, after the repair   sign-off, R5
-                                             round; not timed flat in a chip
-   Data slew, SS                             318.4 ps against 320 ps at a flop's scan        sign-off, R5
-                                             input
-   Quarter-load power                        39.7% of full load against 40%, a margin of     own check, R5
-                                             0.3 points
-   Scan-out edges at the pins                14 of the 20 ``scan_out`` pins switch in more   timing models, R5
-                                             than 320 ps into 10 fF at SS, the slowest
-                                             (``scan_out[13]``) in 703 ps; 7 at FF, up to
-                                             619 ps. The chip must buffer them at the edge.
-                                             Every other output: at most 243 ps at SS
+   Hold slack, func and shift FF             +2.2 ps for the block alone, after the repair   sign-off, R7
+                                             round (release 1.1: +2.7 ps); not timed flat
+                                             in a chip
+   Setup slack, func SS                      +13.6 ps (release 1.1: +15.1 ps)                sign-off, R7
+   Quarter-load power                        39.6% of full load against 40%, a margin of     own check, R7
+                                             0.4 points
+   Slowest output at the pins                ``call_data[18]``, 269.2 ps into 10 fF at SS    timing models, R7
+                                             against 320 ps
    SRAM timing                               typical view only, 10% derate at every corner   fakeram models
    SRAM power                                estimate, Liberty plus the specification's      fakeram models
                                              figure per macro
@@ -366,6 +394,6 @@ the database that gave each.
    ========================================  ==============================================  ===================
 
 The block's layout is the flow's routed layout after a metal-free repair
-round (``make eco-vt``): ten cells took the SLVT flavour of the same
-footprint (three scan-out buffers for slew, seven clock buffers above two
-array registers for hold at FF), and no wire moved.
+round (``make eco-vt``): on R7, fifteen clock buffers above registers with
+the thinnest hold at FF took the SLVT flavour of the same footprint, and
+no wire moved.

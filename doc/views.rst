@@ -167,6 +167,14 @@ it failed, as it should, with 42 pin transitions over 320 ps (the worst
 ``scan_out[13]``, 703.1 ps in the ``func`` SS model), and on a folder
 without models it failed on the missing file.
 
+The views committed in views/ (the abstract LEF and the four models,
+which sign-off's ``rebuilt`` check holds equal to a fresh ``make
+handoff``) are those of run R7, release 1.2. On R7's final database
+(eco 6_final.odb) the model check passed 136 of 136 items, and every
+output's transition at 10 fF was at most 269.2 ps at SS
+(``call_data[18]``) and 127.7 ps at FF, the ``scan_out`` pins at most
+68.9 ps and 33.4 ps; R7's LEF equals release 1.1's byte for byte.
+
 The check was seen to fail on three damaged copies of the ``func`` SS
 model of run R3's tree stage (4_cts.odb). With the setup of
 ``patch_tvalid`` raised by 20 ps it reported that arc 20.00 ps over, with

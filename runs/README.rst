@@ -119,6 +119,20 @@ file named in the last column.
                        eco-vt;
                        views not
                        built
+   R7      5872187     global route  +0.5          0             +10.0      0         -        16,175      r7_r8_release_1_2.rst
+   R7      5872187     detailed      -             -             -          -         0        -           r7_r8_release_1_2.rst
+                       route, 5
+                       passes
+   R7      5872187     make          +13.6         0             +2.2 (FF)  0         0        10,439      r7_r8_release_1_2.rst
+                       signoff,                                             (global)           (cells)
+                       clean
+                       checkout;
+                       FAIL on
+                       rebuilt only
+   R7      a21ae0d     sign-off      +13.6         0             +2.2 (FF)  0         0        10,439      r7_r8_release_1_2.rst
+                       --record,                                            (global)           (cells)
+                       views of R7,
+                       PASS
    ======  ==========  ============  ============  ============  =========  ========  =======  ==========  =======================
 
 C1 ran on the RTL before the power change (b9bd5a2) with flow settings
@@ -134,4 +148,8 @@ tree-builder flag in its tree stage that changed nothing (r3_closure.rst,
 section 1); R3a ran 645d8bc to global routing in a copy of R3's folder. R6
 is ``make signoff`` as one command on a fresh clone of 8fb7bf8 and
 repeats R5's databases byte for byte; T3 ran copies of 8fb7bf8 with the
-scan-output changes of r6_clean_signoff.rst, section 4, at 4 threads.
+scan-output changes of r6_clean_signoff.rst, section 4, at 4 threads. R7
+is ``make signoff`` on a fresh clone of 5872187, which carries those
+changes (80 um stretches measured from the pin's centre: 33 repeaters,
+where T3 v2 placed 35), with release 1.1's views still committed; its
+views and record are commit a21ae0d, release 1.2.
