@@ -133,6 +133,11 @@ file named in the last column.
                        --record,                                            (global)           (cells)
                        views of R7,
                        PASS
+   R8      a21ae0d     make          +13.6         0             +2.2 (FF)  0         0        10,439      r7_r8_release_1_2.rst
+                       signoff,                                             (global)           (cells)
+                       clean
+                       checkout,
+                       PASS, exit 0
    ======  ==========  ============  ============  ============  =========  ========  =======  ==========  =======================
 
 C1 ran on the RTL before the power change (b9bd5a2) with flow settings
@@ -152,4 +157,5 @@ scan-output changes of r6_clean_signoff.rst, section 4, at 4 threads. R7
 is ``make signoff`` on a fresh clone of 5872187, which carries those
 changes (80 um stretches measured from the pin's centre: 33 repeaters,
 where T3 v2 placed 35), with release 1.1's views still committed; its
-views and record are commit a21ae0d, release 1.2.
+views and record are commit a21ae0d, release 1.2. R8 is ``make signoff``
+on a fresh clone of a21ae0d and repeats R7's databases byte for byte.
