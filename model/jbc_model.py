@@ -58,16 +58,20 @@ def saturate_int8(value):
 
 
 def segment_table():
-    """Chord of e^-u through u = k and u = k + 1, slope a and intercept b in Q1.7."""
+    """Segment k: its value at u = k and its chord slope through e^-k and
+    e^-(k+1), each rounded to Q1.7; the intercept follows from the two.
+
+    Rounding the value at the segment's start, rather than the intercept,
+    keeps every segment within 1/256 of e^-k at its start, so that the term
+    never rises as d grows (checked below).
+    """
     slopes = []
     intercepts = []
     for k in range(SEGMENTS):
-        left = math.exp(-k)
-        right = math.exp(-(k + 1))
-        slope = right - left
-        intercept = left - slope * k
-        slopes.append(saturate_int8(round_nearest(128 * slope)))
-        intercepts.append(saturate_int8(round_nearest(128 * intercept)))
+        start = saturate_int8(round_nearest(128 * math.exp(-k)))
+        slope = saturate_int8(round_nearest(128 * (math.exp(-(k + 1)) - math.exp(-k))))
+        slopes.append(slope)
+        intercepts.append(saturate_int8(start - k * slope))
     return tuple(slopes), tuple(intercepts)
 
 
@@ -96,7 +100,7 @@ SEED_R0 = seed_table()
 THRESHOLDS = threshold_table()
 
 assert SEGMENT_A == (-81, -30, -11, -4, -1, -1, 0, 0)
-assert SEGMENT_B == (127, 77, 39, 18, 8, 4, 2, 1)
+assert SEGMENT_B == (127, 77, 39, 18, 6, 6, 0, 0)
 assert 16 * SEGMENT_B[0] == WINNER_TERM
 assert all(0 < r0 < (1 << 14) for r0 in SEED_R0.values())
 assert THRESHOLDS[48] == 1 and THRESHOLDS[49] == 0 and THRESHOLDS[63] == 0

@@ -2,6 +2,7 @@
 # test_model.py : pytest checks of the jauja_bc reference model
 # ==============================================================================
 
+import math
 import random
 import sys
 from fractions import Fraction
@@ -22,7 +23,7 @@ import reachable_qualities
 
 def test_segment_table():
     assert model.SEGMENT_A == (-81, -30, -11, -4, -1, -1, 0, 0)
-    assert model.SEGMENT_B == (127, 77, 39, 18, 8, 4, 2, 1)
+    assert model.SEGMENT_B == (127, 77, 39, 18, 6, 6, 0, 0)
 
 
 def test_seed_table_ends():
@@ -54,11 +55,11 @@ BOUNDARY_TERMS = {
     15: 817, 16: 752, 17: 722,
     31: 302, 32: 272, 33: 261,
     47: 107, 48: 96, 49: 92,
-    63: 36, 64: 64, 65: 63,
-    79: 49, 80: 0, 81: 0,
-    95: 0, 96: 32, 97: 32,
-    111: 32, 112: 16, 113: 16,
-    127: 16, 128: 0, 129: 0,
+    63: 36, 64: 32, 65: 31,
+    79: 17, 80: 16, 81: 15,
+    95: 1, 96: 0, 97: 0,
+    111: 0, 112: 0, 113: 0,
+    127: 0, 128: 0, 129: 0,
     140: 0, 255: 0,
 }
 
@@ -74,12 +75,24 @@ def test_every_boundary_listed():
             assert d in BOUNDARY_TERMS
 
 
-def test_segment_five_clamps_at_zero():
-    for d in range(80, 96):
-        raw = 16 * model.SEGMENT_B[5] + model.SEGMENT_A[5] * d
-        assert raw < 0
-        assert model.exp_term(d) == 0
-    assert 16 * model.SEGMENT_B[5] + model.SEGMENT_A[5] * 80 == -16
+def test_terms_never_rise():
+    terms = [model.exp_term(d) for d in range(256)]
+    assert all(later <= earlier for earlier, later in zip(terms, terms[1:]))
+
+
+def test_segment_starts_within_half_a_step():
+    for k in range(1, model.SEGMENTS):
+        start = 16 * model.SEGMENT_B[k] + model.SEGMENT_A[k] * 16 * k
+        assert abs(start - 2048 * math.exp(-k)) <= 8
+
+
+def test_quality_never_falls_as_runner_up_drops():
+    for others in ([], [0], [16], [160]):
+        qualities = []
+        for d in range(256):
+            terms = [model.WINNER_TERM, model.exp_term(d)] + [model.exp_term(o) for o in others]
+            qualities += [model.quality_of_terms(terms + [0] * (4 - len(terms)))]
+        assert all(later >= earlier for earlier, later in zip(qualities, qualities[1:]))
 
 
 def test_terms_never_negative():
@@ -124,12 +137,15 @@ def test_quality_thresholds():
     assert model.quality(52058) == 0
 
 
-def test_smallest_loss_gives_21():
+def test_smallest_loss_gives_33():
+    # S = 2033: i = 15, R0 = 8456, R1 = 8247, e = 8247 >> 8 = 32
+    assert model.reciprocal(2033) == 8247
+    assert model.quality_of_terms([2032, 1, 0, 0]) == 33
     assert model.quality_of_terms([2032, 16, 0, 0]) == 21
 
 
 def test_reachable_qualities():
-    expected = list(range(1, 19)) + [21, 63]
+    expected = list(range(1, 29)) + [30, 33, 63]
     assert reachable_qualities.reachable_qualities() == expected
 
 # ------------------------------------------------------------------------------

@@ -50,10 +50,10 @@ module jbc_softmax #(
       3'd1:    chord = 12'sd1232 - 12'sd30 * distance;
       3'd2:    chord = 12'sd624 - 12'sd11 * distance;
       3'd3:    chord = 12'sd288 - 12'sd4 * distance;
-      3'd4:    chord = 12'sd128 - distance;
-      3'd5:    chord = 12'sd64 - distance;
-      3'd6:    chord = 12'sd32;
-      default: chord = 12'sd16;
+      3'd4:    chord = 12'sd96 - distance;
+      3'd5:    chord = 12'sd96 - distance;
+      3'd6:    chord = 12'sd0;
+      default: chord = 12'sd0;
     endcase
     if (chord < 0) begin
       return 11'd0;
