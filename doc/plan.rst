@@ -121,9 +121,10 @@ The exponential e^-(d/16) uses the eight-segment uniform piecewise-linear
 approximation of An Artificial Neural Network Processor with a Custom
 Instruction Set Architecture for Embedded Applications, section III, with
 coefficients in the signed Q1.7 format of that paper. Segment k covers
-d = 16k to 16k+15. Its slope a and intercept b are the chord through
-e^-k and e^-(k+1), each rounded to the nearest 1/128. The intercept of
-segment 0 is 1.0, which Q1.7 cannot hold, and is saturated at 127/128.
+d = 16k to 16k+15. Its slope a is the chord through e^-k and e^-(k+1) and
+its value at the start is e^-k, each rounded to the nearest 1/128. The
+intercept b follows from the two as b = round(128 e^-k) - k*a. The start
+of segment 0 is 1.0, which Q1.7 cannot hold, and is saturated at 127/128.
 
 The term of each channel, in units of 1/2048, is
 term = max(0, 16*b[k] + a[k]*d) for d < 128 and 0 for d >= 128. The
@@ -136,16 +137,16 @@ coefficients are given in the following table.
    ========  ======  ======  ======  ======  ======  ======  ======  ======
    d         0-15    16-31   32-47   48-63   64-79   80-95   96-111  112-127
    a         -81     -30     -11     -4      -1      -1      0       0
-   b         127     77      39      18      8       4       2       1
+   b         127     77      39      18      6       6       0       0
    ========  ======  ======  ======  ======  ======  ======  ======  ======
 
-The winner's term is always 16 * 127 = 2032. The rounded coefficients make
-the approximation non-monotonic in two places. At the step from segment 3
-to segment 4 the term rises from 36 (d = 63) to 64 (d = 64). Segment 5
-gives 16*4 - d < 0 for every d in it, so its terms are clamped to 0, while
-segments 6 and 7 give 32 and 16. Both are properties of the method with
-Q1.7 coefficients and are kept, because they only move channels whose
-probability is below 2%.
+Every segment starts at a multiple of 16, so the coefficients are chosen
+by the value at the start rather than by the intercept. Each segment then
+ends at or above the start of the next, and the term never rises as d
+grows (2032 at d = 0, 36 at d = 63, 32 at d = 64, 1 at d = 95 and 0 from
+d = 96). A channel's probability therefore never rises as its logit falls.
+The winner's term is always 16 * 127 = 2032, and no term is below 0, so
+the clamp never acts.
 
 2.4 Normalization and quality
 -----------------------------
@@ -168,13 +169,14 @@ thr[q] = floor(65536 * 10^(-q/10)), or 0 when no q qualifies. This equals
 min(63, floor(-10 log10(1 - p))) up to the rounding of e. A cluster whose
 other terms are all zero has e = 0 and quality 63.
 
-The smallest nonzero L is 16 (one term of segment 7), which gives
-e = 512 and quality 21. Qualities 22 to 62 therefore cannot occur. No
-combination of terms gives an L between 16 and 32, so qualities 19 and 20
-cannot occur either, and four tied logits give e = 49,149, just below the
-threshold of quality 1, so quality 0 cannot occur. The reachable qualities
-are 1 to 18, 21 and 63, as enumerated by model/reachable_qualities.py over
-every combination of terms.
+The smallest nonzero L is 1 (d = 95), which gives S = 2033, R0 = 8,456,
+R1 = 8,247, e = 32 and quality 33. Terms below 16 come only from d = 81 to
+95, and with one runner-up alone the quality rises from 21 at d = 80 to 33
+at d = 95 and is 63 from d = 96, where the true value is 26 or more. The
+coefficient step of 1/128 bounds this resolution. Four tied logits give
+e = 49,149, just below the threshold of quality 1, so quality 0 cannot
+occur. The reachable qualities are 1 to 28, 30, 33 and 63, as enumerated
+by model/reachable_qualities.py over every combination of terms.
 
 2.5 Call word
 -------------
