@@ -68,6 +68,7 @@
       "+test=cfg_reset",
       "+test=window",
       "+test=margin",
+      "+test=runner_up",
       "+test=backpressure"
     ]
   },

@@ -843,3 +843,7 @@ written from this specification and doc/interface.rst, and compares every
 call with the model's. Its runs are listed in doc/design_review.rst
 against the cases they cover. The sustained workload run prints the mean
 core clocks per 32 calls in steady state, which must not exceed 1,536.
+The runner_up run sweeps the runner-up's distance d from 0 to 255, with
+the other losers at d of 160 or more, and fails when a call's quality
+falls as d grows. That rule is the testbench's own, so it does not rest
+on the model's expected calls.

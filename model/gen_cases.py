@@ -5,7 +5,7 @@
 import argparse
 import random
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -362,15 +362,15 @@ def network_set(weight_seed, calibration_seed, styles, logit_offset=0.0, ignored
     return NetworkSet(model.pack_weights(weights), param_words(params, ignored_seed))
 
 
-def probe_network(position, seed):
+def probe_network(position, seed, logit_bias=(0, 0, 0, 0)):
     """Network whose logit r is the centre pixel of channel r at one window position.
 
     Spatial filter 0 of each tile at that position takes +2 times the centre
     pixel and filter 1 takes -2 times it, halved by S = 1 under ReLU. The
     temporal layer passes both through (M = 4, S = 2) and the output layer
-    subtracts them, so logit r = centre pixel, limited to -127. All other
-    spatial filters get random weights and parameters whose features carry no
-    temporal weight.
+    subtracts them, so logit r = centre pixel, limited to -127, plus
+    logit_bias[r]. All other spatial filters get random weights and
+    parameters whose features carry no temporal weight.
     """
     rng = random.Random(seed)
     spatial = [[[small(rng, 40) for _ in range(model.PIXELS)] for _ in range(model.FILTERS)]
@@ -394,7 +394,7 @@ def probe_network(position, seed):
 
     params += [model.Param(bias=0, multiplier=4, shift=2, relu=1)
                for _ in range(model.TEMPORAL_OUTPUTS)]
-    params += [model.Param(bias=0, multiplier=1, shift=0, relu=0) for _ in range(model.LOGITS)]
+    params += [model.Param(bias=bias, multiplier=1, shift=0, relu=0) for bias in logit_bias]
     weights = model.Weights(spatial, temporal, output)
     return NetworkSet(model.pack_weights(weights), param_words(params))
 
@@ -410,6 +410,7 @@ class Case:
     beats: list
     summary: str
     extra: str = ""
+    files: dict = field(default_factory=dict)
 
 
 def run_frames(scene, first_cycle, masks, start=True, end=True, reserved=None):
@@ -704,6 +705,121 @@ def case_margin_sweep():
                 "\n".join(lines) + "\n")
 
 # ------------------------------------------------------------------------------
+# Runner-up sweep
+# ------------------------------------------------------------------------------
+
+RUNNER_CYCLES = 8
+RUNNER_FIRST  = 1100
+RUNNER_FAR    = 160
+LETTERS       = "ACGT"
+
+# A ReLU feature stops at 127, so a centre pixel of -128 still gives a logit
+# of -127. C, G and T take an output bias of -1, which lets them reach -128
+# and d = 255 below an A at 127.
+RUNNER_BIAS   = (0, -1, -1, -1)
+RUNNER_PAIRS  = [(winner, runner) for winner in range(model.CHANNELS)
+                 for runner in range(model.CHANNELS) if runner != winner]
+
+
+def logit_range(channel):
+    return -127 + RUNNER_BIAS[channel], 127 + RUNNER_BIAS[channel]
+
+
+def reach(winner, loser):
+    return logit_range(winner)[1] - logit_range(loser)[0]
+
+
+def runner_up_calls():
+    """Winner, swept channel and d of every channel for d = 0 to 255, in call order.
+
+    The winner and runner-up walk through the twelve ordered pairs. A d that
+    the pair cannot reach takes the first pair that can. The other losers sit
+    at d of 160 or more and no nearer than the runner-up, or as far as their
+    logits go.
+    """
+    rng = random.Random(1161)
+    calls = []
+    for d in range(RUNNER_CYCLES * model.CLUSTERS):
+        winner, runner = RUNNER_PAIRS[d % len(RUNNER_PAIRS)]
+        if reach(winner, runner) < d:
+            winner, runner = next(pair for pair in RUNNER_PAIRS if reach(*pair) >= d)
+        distances = [0] * model.CHANNELS
+        distances[runner] = d
+        for other in range(model.CHANNELS):
+            if other not in (winner, runner):
+                nearest = max(RUNNER_FAR, d)
+                farthest = reach(winner, other)
+                distances[other] = rng.randint(nearest, farthest) if nearest <= farthest else farthest
+        calls.append((winner, runner, distances))
+    return calls
+
+
+def runner_up_logits(winner, distances, rng):
+    lowest = max(logit_range(channel)[0] + distances[channel] for channel in range(model.CHANNELS))
+    top = rng.randint(lowest, logit_range(winner)[1])
+    return [top - d for d in distances]
+
+
+def runner_up_scene():
+    rng = random.Random(1162)
+    calls = runner_up_calls()
+    scene = []
+    for t in range(RUNNER_CYCLES):
+        batch = []
+        for cluster in range(model.CLUSTERS):
+            winner, _, distances = calls[model.CLUSTERS * t + cluster]
+            logits = runner_up_logits(winner, distances, rng)
+            pixels = [[small(rng, 40) for _ in range(model.PIXELS)] for _ in range(model.CHANNELS)]
+            for channel in range(model.CHANNELS):
+                pixels[channel][4] = logits[channel] - RUNNER_BIAS[channel]
+            batch.append(pixels)
+        scene.append(batch)
+    return scene
+
+
+def runner_up_logit_rows(scene):
+    rows = []
+    for t, batch in enumerate(scene):
+        for cluster, pixels in enumerate(batch):
+            logits = [pixels[channel][4] + RUNNER_BIAS[channel] for channel in range(model.CHANNELS)]
+            rows.append((RUNNER_FIRST + t, cluster, logits))
+    return rows
+
+
+def case_runner_up_sweep():
+    network = probe_network(model.CENTRE_POSITION, 1163, RUNNER_BIAS)
+    scene = runner_up_scene()
+    beats = run_frames(scene, RUNNER_FIRST, [ALL_VALID] * RUNNER_CYCLES)
+    calls = runner_up_calls()
+    lines = ["call  cycle  cluster  logits A C G T      d A C G T swept    d  quality"]
+    words = []
+    for index, (cycle, cluster, logits) in enumerate(runner_up_logit_rows(scene)):
+        _, runner, _ = calls[index]
+        top = max(logits)
+        actual = [top - logit for logit in logits]
+        _, quality = model.softmax_call(logits)
+        lines.append(f"{index:4d}  {cycle:5d}  {cluster:7d}  "
+                     + " ".join(f"{logit:4d}" for logit in logits) + "  "
+                     + " ".join(f"{d:3d}" for d in actual)
+                     + f"  {LETTERS[runner]:>5s}  {actual[runner]:3d}  {quality:7d}")
+        words.append(cycle << 13 | cluster << 8 | actual[runner])
+    return Case("runner_up_sweep", network, beats,
+                f"One run of {RUNNER_CYCLES} cycles ({RUNNER_FIRST} to "
+                f"{RUNNER_FIRST + RUNNER_CYCLES - 1}, all valid) with the crafted weights of "
+                "margin_sweep, except that logits C, G and T take an output bias of -1, so "
+                "that they reach -128 and d = 255 below an A at 127. Call 32t + c (cycle "
+                f"{RUNNER_FIRST} + t, cluster c) puts one swept loser at d = 32t + c, so d "
+                "runs from 0 to 255 once. The winner and swept loser walk through the "
+                "twelve ordered channel pairs, except that d = 255, which only an A winner "
+                "reaches, takes A over C. The other losers sit at d of 160 or more and no nearer "
+                "than the swept one, or at the logit limit where that is not reachable. "
+                "distances.hex holds one word per call, cycle << 13 | cluster << 8 | d, with "
+                "the d of the swept loser. The table below lists the logits, the d of every "
+                "channel and the expected quality of each call in calls.hex order",
+                "\n".join(lines) + "\n",
+                {"distances.hex": hex_lines(words)})
+
+# ------------------------------------------------------------------------------
 # Rounding ties
 # ------------------------------------------------------------------------------
 
@@ -869,6 +985,8 @@ def write_case(case, root):
     (folder / "frames.hex").write_text(hex_lines(beat_values(case.beats)))
     (folder / "calls.hex").write_text(hex_lines(result.calls))
     (folder / "readme.txt").write_text(readme_text(case, result, shares))
+    for name, text in case.files.items():
+        (folder / name).write_text(text)
     return result, shares
 
 
@@ -889,6 +1007,7 @@ def all_cases():
             case_single(workload),
             case_index_wrap(workload),
             case_margin_sweep(),
+            case_runner_up_sweep(),
             case_rounding_ties(),
             case_weights2(second),
             case_run_b(workload)]

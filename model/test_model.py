@@ -456,7 +456,8 @@ def test_open_run_at_end_of_stream():
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 CASE_NAMES = ["workload", "quarter", "groups_13_empty", "split_lanes", "mask_change",
               "drop_end", "no_start", "drop_mid", "index_gap", "malformed", "close_by_start",
-              "single", "index_wrap", "margin_sweep", "rounding_ties", "weights2", "run_b"]
+              "single", "index_wrap", "margin_sweep", "runner_up_sweep", "rounding_ties", "weights2",
+              "run_b"]
 CASE_FILES = ["weights.hex", "params.hex", "frames.hex", "calls.hex", "readme.txt"]
 
 
@@ -465,7 +466,9 @@ def test_committed_cases_are_current(tmp_path):
     assert sorted(path.name for path in tmp_path.iterdir()) == sorted(CASE_NAMES)
     assert sorted(path.name for path in CASES.iterdir()) == sorted(CASE_NAMES)
     for name in CASE_NAMES:
-        for file_name in CASE_FILES:
+        file_names = sorted(path.name for path in (tmp_path / name).iterdir())
+        assert sorted(path.name for path in (CASES / name).iterdir()) == file_names
+        for file_name in file_names:
             fresh = (tmp_path / name / file_name).read_bytes()
             committed = (CASES / name / file_name).read_bytes()
             assert fresh == committed, f"{name}/{file_name} differs from the generator"
@@ -513,6 +516,58 @@ def test_margin_sweep_logits_are_centre_pixels():
             base, quality = model.softmax_call(logits)
             expected.append(model.call_word(base, quality, cluster, gen_cases.SWEEP_FIRST + t))
     assert model.read_hex(CASES / "margin_sweep" / "calls.hex") == expected
+
+
+# ------------------------------------------------------------------------------
+# Runner-up sweep case
+# ------------------------------------------------------------------------------
+
+PREVIOUS_SEGMENT_B = (127, 77, 39, 18, 8, 4, 2, 1)
+
+
+def runner_up_qualities():
+    """Model quality per swept d over the case's own logits."""
+    qualities = [None] * 256
+    distances = model.read_hex(CASES / "runner_up_sweep" / "distances.hex")
+    for word, (_, _, logits) in zip(distances, gen_cases.runner_up_logit_rows(gen_cases.runner_up_scene())):
+        qualities[word & 0xFF] = model.softmax_call(logits)[1]
+    return qualities
+
+
+def test_runner_up_sweep_lists_every_d_once():
+    distances = model.read_hex(CASES / "runner_up_sweep" / "distances.hex")
+    calls = model.read_hex(CASES / "runner_up_sweep" / "calls.hex")
+    assert sorted(word & 0xFF for word in distances) == list(range(256))
+    assert [word >> 8 for word in distances] == [word >> 8 for word in calls]
+
+
+def test_runner_up_sweep_logits():
+    expected = []
+    distances = model.read_hex(CASES / "runner_up_sweep" / "distances.hex")
+    rows = gen_cases.runner_up_logit_rows(gen_cases.runner_up_scene())
+    for word, (winner, runner, planned), (cycle, cluster, logits) in zip(distances, gen_cases.runner_up_calls(), rows):
+        assert [logits[winner] - logit for logit in logits] == planned
+        assert planned[runner] == word & 0xFF
+        for other in range(model.CHANNELS):
+            if other not in (winner, runner):
+                assert planned[other] >= gen_cases.RUNNER_FAR
+                assert planned[other] >= planned[runner] or logits[other] == gen_cases.logit_range(other)[0]
+        base, quality = model.softmax_call(logits)
+        expected.append(model.call_word(base, quality, cluster, cycle))
+    assert model.read_hex(CASES / "runner_up_sweep" / "calls.hex") == expected
+
+
+def test_runner_up_sweep_quality_never_falls():
+    qualities = runner_up_qualities()
+    assert all(later >= earlier for earlier, later in zip(qualities, qualities[1:]))
+
+
+def test_runner_up_sweep_finds_previous_table(monkeypatch):
+    monkeypatch.setattr(model, "SEGMENT_B", PREVIOUS_SEGMENT_B)
+    qualities = runner_up_qualities()
+    falls = [d for d in range(1, 256) if qualities[d] < qualities[d - 1]]
+    assert falls == [64, 96]
+    assert (qualities[63], qualities[64], qualities[95], qualities[96]) == (17, 15, 63, 18)
 
 
 # ------------------------------------------------------------------------------

@@ -1335,6 +1335,77 @@ module jauja_bc_tb;
     finish_checks();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // runner_up: quality against the runner-up distance d = 0 to 255
+  // ---------------------------------------------------------------------------
+
+  int runner_distance [logic [20:0]];
+  int runner_quality [256];
+  int runner_falls = 0;
+  bit runner_on    = 1'b0;
+
+  function automatic void runner_fall(input int d, input logic [31:0] word);
+    runner_falls++;
+    miss($sformatf("runner_up: quality falls as d grows, %0d at d = %0d and %0d at d = %0d (%s)",
+                   runner_quality[d], d, runner_quality[d + 1], d + 1, call_text(word)));
+  endfunction
+
+  // Each call is judged against its neighbours in d as it arrives, so that
+  // a fall is still reported when mismatches against the model's calls
+  // stop the run early.
+  function automatic void runner_take(input logic [31:0] word);
+    int d;
+    if (!runner_distance.exists(word[28:8])) begin
+      miss($sformatf("runner_up: call %s has no d in the sweep", call_text(word)));
+      return;
+    end
+    d = runner_distance[word[28:8]];
+    if (runner_quality[d] >= 0) begin
+      miss($sformatf("runner_up: second call for d = %0d: %s", d, call_text(word)));
+      return;
+    end
+    runner_quality[d] = int'(word[7:2]);
+    if (d > 0 && runner_quality[d - 1] > runner_quality[d]) runner_fall(d - 1, word);
+    if (d < 255 && runner_quality[d + 1] >= 0 && runner_quality[d] > runner_quality[d + 1]) runner_fall(d, word);
+  endfunction
+
+  always @(posedge core_clk) begin : runner_monitor
+    if (runner_on && call_valid && call_ready) runner_take(call_data);
+  end
+
+  task automatic test_runner_up();
+    int count;
+    int d;
+    bit listed [256];
+    read_case("runner_up_sweep");
+
+    // d of the swept loser by cycle and cluster
+    read_file({case_root, "/runner_up_sweep/distances.hex"}, count);
+    if (count != 256) miss_fatal($sformatf("runner_up_sweep: %0d distances instead of 256", count));
+    if (case_calls.size() != count) miss_fatal($sformatf("runner_up_sweep: %0d calls for %0d distances", case_calls.size(), count));
+    for (int i = 1; i <= count; i++) begin
+      if (file_words[i][67:29] != 39'h0) miss_fatal($sformatf("runner_up_sweep: distance word %0d is wider than 29 bits", i - 1));
+      d = int'(file_words[i][7:0]);
+      if (listed[d]) miss_fatal($sformatf("runner_up_sweep: d = %0d listed twice", d));
+      listed[d] = 1'b1;
+      runner_distance[file_words[i][28:8]] = d;
+    end
+    foreach (runner_quality[i]) runner_quality[i] = -1;
+
+    runner_on = 1'b1;
+    load_memories();
+    reg_write(ADDR_CONTROL, ENABLE);
+    stream_case();
+    wait_for_calls(expected_calls.size(), "runner_up_sweep");
+    runner_on = 1'b0;
+
+    foreach (runner_quality[i])
+      if (runner_quality[i] < 0) miss($sformatf("runner_up: no call for d = %0d", i));
+    $display("%12.3f ns  runner_up: quality %0d at d = 0, %0d at d = 255, %0d falls as d grows",
+             $realtime, runner_quality[0], runner_quality[255], runner_falls);
+    finish_checks();
+  endtask
+
   // ===========================================================================
   // Run
   // ===========================================================================
@@ -1374,6 +1445,7 @@ module jauja_bc_tb;
       "window":       test_number = 8;
       "margin":       test_number = 9;
       "backpressure": test_number = 10;
+      "runner_up":    test_number = 11;
       default:        miss_fatal($sformatf("unknown test %s", test_name));
     endcase
     wait (test_done);
@@ -1393,5 +1465,6 @@ module jauja_bc_tb;
   initial begin wait (test_number == 8);  test_window();       test_done = 1'b1; end
   initial begin wait (test_number == 9);  test_margin();       test_done = 1'b1; end
   initial begin wait (test_number == 10); test_backpressure(); test_done = 1'b1; end
+  initial begin wait (test_number == 11); test_runner_up();    test_done = 1'b1; end
 
 endmodule
