@@ -53,11 +53,12 @@ The findings of the first review are given in the following table.
           queued: the FIFO pointers sit behind             into every clock-gate enable.
           a closed gate, a core reset leaves
           them, and old calls leave after it.
-   R7     On segment 5 the rounded Q1.7          medium    Every term is clamped at 0, the winner's    model tests at every
-          coefficients give a term of -1/128,              term is fixed at 2032/2048, all widths      segment boundary; bench
-          so logits (40, 35, 20, 20) give a                are specified, and the reachable            ``margin``
-          sum below the winner's term and p                qualities are listed.
-          above 1.
+   R7     On segment 5 the rounded Q1.7          medium    Each segment takes its start value and      model tests at every
+          coefficients give a term of -1/128,              slope rounded to Q1.7, so no term is        segment boundary; bench
+          so logits (40, 35, 20, 20) give a                negative or rises with d. Every term is     ``margin`` and
+          sum below the winner's term and p                clamped at 0, the winner's term is fixed    ``runner_up``
+          above 1.                                         at 2032/2048, all widths are specified,
+                                                           and the reachable qualities are listed.
    R8     With ``scan_en`` held at 1 in          medium    ``func`` holds ``scan_en`` at 0. ``shift``  sign-off timing in
           shift, the timer passes no edge                  and the flow leave it free, so shift paths  ``shift``; scan shift
           through the clock gates, so the                  through the gates are timed and repaired.   simulation
