@@ -259,9 +259,13 @@ phase reads one feature bank while the other bank receives the drain of the
 spatial phase before it. A temporal phase starts only once the drain into
 the bank that it reads is complete, which matters when a skipped group
 removes the spatial phase in between. Each output tile waits 21 clocks for
-the temporal drain, so a batch takes 1,392 + 4 x 22 = 1,480 clocks from one
-batch's first call to the next. The sustained workload run measures 1,462
-clocks per 32 calls in steady state (signoff bench, commit 151aa55).
+the temporal drain, so in steady state a batch takes 1,392 + 4 x 22 =
+1,480 clocks from one batch's first call to the next. The sustained
+workload run gives 1,462 clocks per 32 calls as the mean from its 64th
+call to its last (signoff bench, run R7). That window holds ten batches,
+the last of which is the run's last batch. It computes no S0' and so ends
+180 clocks sooner, and the window takes 9 x 1,480 + 1,300 = 14,620 clocks
+for 320 calls. Both figures are within the limit of 1,536.
 
 A lane group with no valid cluster in the called cycle is skipped. S0' is
 computed only when the next cycle is ready and ENABLE is set. When ENABLE
@@ -744,11 +748,13 @@ The throughput at each size is compared with its allowance in the
 following table. The batches of three and five rows are estimated from
 the tile counts with the drain of four rows (22 clocks a lane group,
 section 3.3), because the schedule is implemented for four rows only and
-no bench was run at those sizes. The four-row batch is the figure measured
-by the sustained workload run (signoff bench on the frozen RTL, commit
-16f8a68). The cell
-counts come from the first synthesis at each size (run S1, RTL of commit
-151aa55), with every mapped cell counted and the six macros excluded.
+no bench was run at those sizes. The four-row batch is the steady-state
+batch of section 3.3. The sustained workload run (signoff bench on the
+frozen RTL, commit 16f8a68) gives a mean of 1,462 clocks per 32 calls from
+its 64th call to its last, a window that holds the run's shorter last
+batch. The cell counts come from the first synthesis at each size (run S1,
+RTL of commit 151aa55), with every mapped cell counted and the six macros
+excluded.
 
 .. table:: Throughput and size against MAC_ROWS
 
@@ -757,7 +763,7 @@ counts come from the first synthesis at each size (run S1, RTL of commit
                      (run S1)                                 call
    ========  ======  ========  ==============  =============  =============
    3         24      61,752    about 2,550     about 80       64
-   4         32      77,373    1,462           45.7           48
+   4         32      77,373    1,480           46.3           48
    5         40      92,352    about 1,480     about 46       38.4
    ========  ======  ========  ==============  =============  =============
 
@@ -842,4 +848,5 @@ case in tests/cases/. The self-checking testbench (tb/jauja_bc_tb.sv) is
 written from this specification and doc/interface.rst, and compares every
 call with the model's. Its runs are listed in doc/design_review.rst
 against the cases they cover. The sustained workload run prints the mean
-core clocks per 32 calls in steady state, which must not exceed 1,536.
+core clocks per 32 calls from its 64th call to its last, which must not
+exceed 1,536.

@@ -144,7 +144,7 @@ runs in runs/README.rst.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clocks per 32 calls | at most 1,536 | 1,462 | signoff bench, R7 |
+| Core clocks per 32 calls | at most 1,536 | 1,480 a batch in steady state, mean 1,462 from the 64th call to the last | steady state: schedule of the specification, section 3.3, mean: signoff bench, R7 |
 | Bench runs | all pass | 14 of 14 items | signoff bench, R7 |
 | Line and branch coverage | at least 90% | 98.9% and 98.3% | signoff coverage, R7 |
 | Mutants caught (all, control) | 85%, 70% | 96.7% (86.7% by the main bench), 100% | signoff mutants, R7 |
