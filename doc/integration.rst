@@ -298,8 +298,9 @@ A core reset alone clears the datapath, the run state, the call FIFO, the
 registers and the counters, but keeps the SRAM contents, so the weights
 and parameters need no reload. Calls queued before the reset are lost.
 A register-port reset alone clears the handshake, ``cfg_ack`` and
-``cfg_rdata``, after which the host starts a new request with ``cfg_req``
-low for at least one ``cfg_clk`` cycle. The minimum width of
+``cfg_rdata``, whatever the width of its pulse. The host holds ``cfg_req``
+low during the reset and may raise it for a new request once ``cfg_rst_n``
+has risen. The minimum width of
 ``core_rst_n`` and the outcome of a request in flight during a reset are
 given in the jauja_bc interface definition (section 6).
 

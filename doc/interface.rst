@@ -82,7 +82,9 @@ case the frame ends with that beat. In the second case every following
 beat is discarded up to and including the next beat with ``patch_tlast``
 high, and the beat after it is taken as a header. A dropped frame takes no
 history position and counts once in FRAME_DROPS. Its END flag has no
-effect. Its START flag closes an open run (section 2.3).
+effect. Its START flag closes an open run (section 2.3). A frame whose last
+beat waits in the engine while ``patch_tready`` is low is counted when the
+engine takes beats again.
 
 2.3 Runs
 --------
@@ -121,20 +123,21 @@ masks.
 2.5 Flow control
 ----------------
 
-``patch_tready`` is low while the engine is in reset, while no history
-slot is free, and while a START frame waits until every call of the run
-before it has been computed, whether that run ended with END or was closed
-by the START. It is also low for a few clocks after each frame.
-Frames are accepted while ENABLE is clear, as long as history slots are
-free. The number of beats accepted ahead of the computation is not fixed
-by this interface.
+``patch_tready`` is low while the engine is in reset. It is also low for
+at most four clocks after each frame. With no history slot free, or while a
+START frame waits, the header and the first data beat of the next frame are
+taken, and ``patch_tready`` then stays low. A START frame waits until every
+call of the run before it has been computed, whether that run ended with
+END or was closed by the START. Frames are accepted while ENABLE is clear,
+as long as history slots are free.
 
 3. Calls
 ========
 
 A call is transferred on a core clock edge with ``call_valid`` and
 ``call_ready`` both high. ``call_data`` is stable while ``call_valid`` is
-high and ``call_ready`` low. The call word is given in the following
+high and ``call_ready`` low. ``call_valid`` stays high until the call is
+taken, except in a core reset. The call word is given in the following
 table.
 
 .. table:: Call word
@@ -161,22 +164,24 @@ values are defined by doc/plan.rst, section 2, and by the reference model.
 The register port uses a four-phase handshake on ``cfg_clk``. The host
 raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable,
 and holds them until ``cfg_ack`` rises. The host then lowers ``cfg_req``,
-and the engine lowers ``cfg_ack``. The host raises ``cfg_req`` again only
-after it has seen ``cfg_ack`` low. Read data is valid on ``cfg_rdata``
-while ``cfg_ack`` is high, and ``cfg_rdata`` is zero otherwise.
+and ``cfg_ack`` falls on the first ``cfg_clk`` edge at which ``cfg_req`` is
+low. The host raises ``cfg_req`` again only after it has seen ``cfg_ack``
+low. Read data is valid on ``cfg_rdata`` while ``cfg_ack`` is high, and
+``cfg_rdata`` is zero otherwise.
 
 The engine captures the command in ``cfg_clk`` registers when it takes the
 request, passes the request to the core clock domain through a two-flop
 synchronizer, performs the access in one core clock and returns the
-acknowledge the same way. A request takes three to four ``cfg_clk`` cycles
-from ``cfg_req`` rising to ``cfg_ack`` rising.
+acknowledge the same way. The handshake works at any ratio of the two
+clocks. At the nominal clocks a request takes three to four ``cfg_clk``
+cycles from ``cfg_req`` rising to ``cfg_ack`` rising.
 
 4.2 Register map
 ----------------
 
 Addresses are word addresses. The registers are given in the following
 table. Unlisted addresses read as zero and ignore writes, and every access
-is acknowledged.
+is acknowledged. Bits that the table does not list read as zero.
 
 .. table:: Register map
 
@@ -199,6 +204,13 @@ is acknowledged.
 BUSY is set while a cycle is being computed or its calls are not all in
 the call FIFO. RUN_OPEN is set while a run is open. STAGED is set while a
 low half is staged. Window addresses read as zero.
+
+A read returns the registers as they stood on the core clock on which the
+access is performed, between ``cfg_req`` rising and ``cfg_ack`` rising. A
+counter or status bit shows a frame or call within six core clocks of the
+beat or transfer that completes it, and a read performed within that time
+may return the value before or after it. A frame whose last beat waits is
+counted as given in section 2.2.
 
 5. Memory windows
 =================
@@ -256,9 +268,11 @@ A core reset clears the datapath, the history tags and the run state, the
 call FIFO, CONTROL, the STATUS bits, the counters and the stage. The SRAM
 contents are kept, so the weights and parameters survive. While the core
 is in reset, ``patch_tready`` and ``call_valid`` are low, so no frame beat
-and no call is transferred, and calls queued before the reset are lost.
-Beats offered in the first core clock after the reset may be accepted, and
-a frame must start with its header.
+and no call is transferred, and calls queued before the reset are lost. A
+beat or call may still be transferred on the edge on which the reset acts,
+and a beat so taken is lost with its frame. Beats offered in the first core
+clock after the reset may be accepted, and a frame must start with its
+header.
 
 The register port's ``cfg_clk`` registers are not reset by ``core_rst_n``,
 so the handshake goes on through a core reset. ``cfg_ack`` and
@@ -291,8 +305,8 @@ after the reset.
 
 The acknowledge keeps to the following rules for every request.
 
-* Between the second ``cfg_clk`` edge after the reset acts and the third
-  ``cfg_clk`` edge after it ends, ``cfg_ack`` does not rise.
+* After the second ``cfg_clk`` edge after the reset acts and before the
+  third ``cfg_clk`` edge after it ends, ``cfg_ack`` does not rise.
 * A request first seen high on a ``cfg_clk`` edge after ``core_rst_n``
   falls, such as one raised during the reset, is performed after the reset
   ends, and ``cfg_ack`` rises no earlier than the third ``cfg_clk`` edge
@@ -310,12 +324,15 @@ after its acknowledge has been taken.
 6.2 Register-port reset alone
 -----------------------------
 
-While ``cfg_rst_n`` is low, the register port's handshake, ``cfg_ack``
-and ``cfg_rdata`` are cleared, and the core sees the request fall. The
-command registers have no reset, so a request in flight carries the host's
-own command. A write that the core had already performed stands. The host
-must start a new request after the reset, with ``cfg_req`` low for at
-least one ``cfg_clk`` cycle first.
+The port is in reset from the third ``cfg_clk`` edge after ``cfg_rst_n``
+falls until the fifth edge after it rises, whatever the width of the pulse.
+The reset clears the register port's handshake, ``cfg_ack`` and
+``cfg_rdata``, and the core sees the request fall. The command registers
+have no reset, so a request in flight carries the host's own command. A
+write that the core had already performed stands. The host holds
+``cfg_req`` low during the reset and may raise it for a new request once
+``cfg_rst_n`` has risen. The request is taken on the fifth edge at the
+earliest.
 
 7. Requests that meet
 =====================

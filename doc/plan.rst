@@ -288,9 +288,15 @@ content enters the array. Seven slots hold the five of the window and let
 the stream run two cycles ahead.
 
 A cycle t is computed once cycle t+2 has arrived, or once the run is
-closed. A missing cycle (skipped by the cycle index or dropped for its
-framing) produces no calls. Every accepted frame is stored whole, whatever
-its own valid mask, because only the called cycle's mask selects lanes.
+closed. With ENABLE set and ``call_ready`` high, its first call is
+transferred at most 587 core clocks after the beat that makes it due, or
+1,480 clocks after the first call of the cycle computed before it,
+whichever is later. Of the 587 clocks, S0, S1 and T0 with the drain before
+O0 take 542 (section 3.3), the commit of the frame and the start of S0 up
+to 8, and O0 with the pipeline from the array to the call port 37. A
+missing cycle (skipped by the cycle index or dropped for its framing)
+produces no calls. Every accepted frame is stored whole, whatever its own
+valid mask, because only the called cycle's mask selects lanes.
 
 3.5 Backpressure
 ----------------
