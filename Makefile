@@ -15,6 +15,11 @@ OPENROAD    ?= openroad
 DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* I*xp*_ASAP7* N*xp*_ASAP7* \
             M*xp*_ASAP7* X*xp*_ASAP7* HA*xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
+# Synthesis maps to LVT alone, so that SLVT cells come only where repair
+# needs them. An SLVT cell leaks about six times its LVT twin at SS 100 C,
+# where the power ratios are judged.
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
 ORFS := $(MAKE) --no-print-directory -C $(BUILD_DIR) -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
         WORK_HOME=$(BUILD_DIR) \
@@ -43,7 +48,7 @@ $(BUILD_DIR):
 
 synth: | $(BUILD_DIR)
 	$(STAMPS) restore
-	$(ORFS) synth
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 	$(STAMPS) record
 
 floorplan: | $(BUILD_DIR)
@@ -81,19 +86,24 @@ eco: gds
 	  JBC_ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# Threshold-voltage swaps on the routed database for the last picoseconds
-# of setup (scripts/eco_vt.tcl): LVT cells on the worst paths take their
-# SLVT twins of the same footprint, so no wire moves and the router is not
-# run; finished as the flow variant eco like the repair round. It fails
-# when the setup margin or any hold slack is missed.
-ECO_SETUP_MARGIN_PS ?= 3
+# Threshold-voltage swaps on the routed database (scripts/eco_vt.tcl): LVT
+# cells on the worst paths take their SLVT twins of the same footprint for
+# the last picoseconds of setup, and cells with slack to spare go one step
+# higher for leakage, RVT included, which the flow itself does not use. No
+# wire moves and the router is not run; finished as the flow variant eco
+# like the repair round, and every later step that reads its database
+# loads the RVT twins too. It fails when the setup margin or any hold
+# slack is missed.
+ECO_SETUP_MARGIN_PS   ?= 3
+ECO_LEAKAGE_MARGIN_PS ?= 10
+ECO_VT                := LVT SLVT RVT
 eco-vt:
 	rm -rf $(BUILD_DIR)/results/asap7/jauja_bc/eco $(BUILD_DIR)/logs/asap7/jauja_bc/eco \
 	  $(BUILD_DIR)/reports/asap7/jauja_bc/eco
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=7_eco_vt \
+	$(ORFS) ASAP7_USE_VT="$(ECO_VT)" run RUN_SCRIPT=$(PROJECT_DIR)/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=7_eco_vt \
 	  ECO_RESULTS_DIR=$(BUILD_DIR)/results/asap7/jauja_bc/eco \
-	  JBC_ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	  JBC_ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) JBC_ECO_LEAKAGE_MARGIN_PS=$(ECO_LEAKAGE_MARGIN_PS)
+	$(ORFS) ASAP7_USE_VT="$(ECO_VT)" FLOW_VARIANT=eco do-6_report do-gds
 
 # Restart from a stage whose scripts or settings changed
 redo-synth:
@@ -231,7 +241,7 @@ HANDOFF_VIEWS  := jauja_bc.gds jauja_bc.lef jauja_bc.v jauja_bc.spef jauja_bc_fu
                   $(addsuffix .lib,$(HANDOFF_MODELS))
 HANDOFF_RUN    := $(MAKE) --no-print-directory -C $(HANDOFF_DIR) -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(HANDOFF_DIR)/work NUM_CORES=2 \
-                  DONT_USE_CELLS="$(DONT_USE)" HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) run
+                  ASAP7_USE_VT="$(ECO_VT)" DONT_USE_CELLS="$(DONT_USE)" HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) run
 
 handoff:
 	rm -rf $(HANDOFF_DIR)/check $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))

@@ -2,21 +2,22 @@
 # eco_vt.tcl : threshold-voltage swaps on the routed database, no rerouting
 # ==============================================================================
 
-# A metal-free repair round for the last few picoseconds of setup and the
-# last slew misses. The worst setup path is timed on the final extraction
-# at both corners; every LVT cell on it that has an SLVT twin of the same
-# footprint is swapped to it, and the path is timed again, until the worst
-# slack reaches the margin or the worst path has no LVT cell left; then the
+# A metal-free repair round on the routed database. The worst setup path
+# is timed on the final extraction at both corners, and every LVT cell on
+# it that has an SLVT twin of the same footprint is swapped to it, until
+# the worst slack reaches the margin or the path has no LVT cell left. The
 # driver of every pin over its slew limit is swapped alike, and so are the
 # clock buffers above a hold miss's register, so that its clock comes
-# earlier. The two flavours share their layout except the threshold
-# implant, so no wire, pin or placement changes and the router is not run. Hold is timed
-# afterwards at both corners, and the round fails if any hold slack, the
-# setup margin or a slew limit is missed.
+# earlier. Cells with slack to spare then go one threshold step higher to
+# save leakage. The flavours share their layout except the threshold
+# implant, so no wire, pin or placement changes and the router is not run.
+# The round fails if any hold slack, the setup margin or a slew limit is
+# missed.
 #
 # Runs in the flow's environment (make eco-vt) and writes 6_1_fill.odb of
 # the flow variant in ECO_RESULTS_DIR, whose final report, extraction and
-# GDS the flow then makes. JBC_ECO_SETUP_MARGIN_PS sets the margin.
+# GDS the flow then makes. JBC_ECO_SETUP_MARGIN_PS sets the setup margin
+# of the repair, JBC_ECO_LEAKAGE_MARGIN_PS the one the leakage recovery keeps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -186,17 +187,223 @@ for {set round 0} {$round < 100} {incr round} {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Leakage recovery
+# ------------------------------------------------------------------------------
+
+# Cells with setup slack to spare take the twin one threshold step higher
+# (SLVT to LVT, LVT to RVT), in rounds of falling slack. The power ratios
+# are judged at SS 100 C, where an LVT cell leaks about seven times its RVT
+# twin. After each round the swapped cells on every path below the setup
+# margin, and the swapped drivers of slew misses, go back and are not tried
+# again. Clock-tree cells, the cells swapped above and the scan-port line
+# keep their flavour, because the tree and the port budgets were closed
+# with them.
+if {[[ord::get_db] findMaster INVx2_ASAP7_75t_R] eq "NULL"} {
+  read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
+if {[get_lib_cells -quiet */INVx2_ASAP7_75t_R] eq ""} {
+  puts "FAIL  eco_vt: no RVT Liberty is loaded (ASAP7_USE_VT must list RVT)"
+  exit 1
+}
+
+# The kit's RVT library at FF gives XOR, XNOR and half-adder cells other
+# arcs than its SS library (STA-1111), so those cells stay LVT.
+proc higher_twin {master} {
+  if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin]} {
+    return $twin
+  }
+  if {[regexp {^(XOR|XNOR|HA)} $master]} {
+    return ""
+  }
+  if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
+    return $twin
+  }
+  return ""
+}
+
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc leakage_mw {} {
+  sta::redirect_string_begin
+  report_power -corner slow
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[lindex $line 0] eq "Total"} {
+      return [format %.4f [expr {[lindex $line 3] * 1e3}]]
+    }
+  }
+  return "?"
+}
+
+# One step back, so that a cell taken from SLVT to RVT over two rounds
+# keeps its LVT step
+proc revert {name} {
+  global recovered tried
+  if {![dict exists $recovered $name]} {
+    return
+  }
+  set masters [dict get $recovered $name]
+  set inst [[[[ord::get_db] getChip] getBlock] findInst $name]
+  $inst swapMaster [[ord::get_db] findMaster [lindex $masters end-1]]
+  if {[llength $masters] > 2} {
+    dict set recovered $name [lrange $masters 0 end-1]
+  } else {
+    dict unset recovered $name
+  }
+  dict set tried $name 1
+}
+
+set candidates {}
+foreach cell [get_cells *] {
+  set inst [sta::sta_to_db_inst $cell]
+  set name [$inst getName]
+  if {[dict exists $swapped $name] || [string match jbc_port_* $name] || [drives_clock $inst]
+      || [get_pins -quiet -of_objects $cell] eq ""} {
+    continue
+  }
+  if {[higher_twin [[$inst getMaster] getName]] ne ""} {
+    lappend candidates $cell
+  }
+}
+set hold_before [get_property [worst_path min] slack]
+puts "Leakage: [llength $candidates] candidate cells, leakage [leakage_mw] mW at the slow corner"
+
+# Setup keeps JBC_ECO_LEAKAGE_MARGIN_PS, or what it had if that was less,
+# so that the recovery leaves the sign-off extraction some room
+set leakage_margin [expr {min($::env(JBC_ECO_LEAKAGE_MARGIN_PS), [get_property [worst_path max] slack])}]
+set leakage_margin [expr {max($leakage_margin, $margin)}]
+set recovered [dict create]
+set tried [dict create]
+foreach threshold {300 200 140 100 70 50 35} {
+
+  # Slacks first, swaps after, so that timing is updated once a round
+  set chosen {}
+  foreach cell $candidates {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $tried [$inst getName]]} {
+      continue
+    }
+    set worst 1e9
+    foreach pin [get_pins -of_objects $cell] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst >= $threshold} {
+      lappend chosen $inst
+    }
+  }
+
+  set count 0
+  foreach inst $chosen {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set twin [[ord::get_db] findMaster [higher_twin $master]]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $twin
+    if {[dict exists $recovered $name]} {
+      dict lappend recovered $name [$twin getName]
+    } else {
+      dict set recovered $name [list $master [$twin getName]]
+    }
+    incr count
+  }
+
+  set reverted 0
+  for {set pass 0} {$pass < 50} {incr pass} {
+    set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                 -slack_max [expr {$leakage_margin - 0.001}]]
+    set names {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set name [[sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]] getName]
+        if {[dict exists $recovered $name]} {
+          dict set names $name 1
+        }
+      }
+    }
+    foreach name [slew_violators] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      if {[get_property $pin direction] ne "output"} {
+        set pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      }
+      if {$pin ne ""} {
+        set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+        if {[dict exists $recovered $name]} {
+          dict set names $name 1
+        }
+      }
+    }
+    if {[dict size $names] == 0} {
+      break
+    }
+    foreach name [dict keys $names] {
+      revert $name
+      incr reverted
+    }
+  }
+  puts [format "Leakage round at %d ps: %d cells up one step, %d back, setup %.2f ps, leakage %s mW" \
+          $threshold $count $reverted [get_property [worst_path max] slack] [leakage_mw]]
+}
+
+# A flop's twin loads its clock pin a little differently, so hold is
+# timed again and the swapped cells on a path below the hold that the
+# round began with go back.
+set hold_floor [expr {min($hold_before, $hold_margin)}]
+for {set pass 0} {$pass < 50} {incr pass} {
+  set path [worst_path min]
+  if {[get_property $path slack] >= $hold_floor} {
+    break
+  }
+  set names {}
+  foreach point [get_property $path points] {
+    set name [[sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]] getName]
+    if {[dict exists $recovered $name]} {
+      dict set names $name 1
+    }
+  }
+  if {[dict size $names] == 0} {
+    break
+  }
+  foreach name [dict keys $names] {
+    revert $name
+  }
+}
+
+set flavours [dict create]
+dict for {name masters} $recovered {
+  regexp {_ASAP7_75t_(\w+)$} [lindex $masters end] -> flavour
+  dict incr flavours $flavour
+}
+puts "Leakage: [dict size $recovered] cells kept one step higher ($flavours)"
+
 puts "After the round ([dict size $swapped] cells to SLVT):"
 report_worst_slack -max
 report_worst_slack -min
 set listing [open $::env(REPORTS_DIR)/7_eco_vt_cells.txt w]
-dict for {name masters} $swapped {
+dict for {name masters} [dict merge $swapped $recovered] {
   puts $listing "$name [join $masters { -> }]"
 }
 close $listing
 
 set setup [get_property [worst_path max] slack]
 set hold  [get_property [worst_path min] slack]
+set slew_left [llength [slew_violators]]
 if {$setup < $margin || $hold < 0 || $slew_left > 0} {
   puts [format "FAIL  eco_vt: setup %.2f ps (margin %s), hold %.2f ps, %d pins over their slew limit" \
           $setup $margin $hold $slew_left]
@@ -205,4 +412,5 @@ if {$setup < $margin || $hold < 0 || $slew_left > 0} {
 
 write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
 file copy -force $results/6_final.sdc $::env(ECO_RESULTS_DIR)/6_1_fill.sdc
-puts [format "pass  eco_vt: setup %.2f ps, hold %.2f ps, %d cells swapped" $setup $hold [dict size $swapped]]
+puts [format "pass  eco_vt: setup %.2f ps, hold %.2f ps, %d cells to SLVT, %d one step higher" $setup $hold \
+        [dict size $swapped] [dict size $recovered]]

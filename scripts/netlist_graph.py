@@ -2,6 +2,7 @@
 # netlist_graph.py : flat connectivity of the RTL, a netlist or a database
 # =============================================================================
 
+import gzip
 import json
 import os
 import re
@@ -34,6 +35,31 @@ def libraries():
     if len(found) < 17:
         raise Missing(f"the kit's Liberty files are not all under {folder}")
     return found
+
+
+def power_corner():
+    """The corner of sign-off's power check, from the [power] tables of the
+    configuration and its includes (sign-off's default is TT), with its
+    voltage and temperature as the kit's Liberty gives them."""
+    import tomllib
+    name = "TT"
+    pending = [ROOT / "signoff" / "jauja_bc.toml"]
+    while pending:
+        config = tomllib.loads(pending.pop().read_text())
+        name = config.get("power", {}).get("corner", name)
+        included = config.get("include", [])
+        pending += [ROOT / path for path in ([included] if isinstance(included, str) else included)]
+    libs = sorted((KIT / "lib" / "NLDM").glob(f"asap7sc7p5t_SIMPLE_LVT_{name}_nldm_*.lib*"))
+    if not libs:
+        raise Missing(f"no LVT Liberty of the power corner {name}")
+    opener = gzip.open if libs[0].suffix == ".gz" else open
+    with opener(libs[0], "rt") as stream:
+        header = stream.read(20000)
+    volts = re.search(r"nom_voltage\s*:\s*([0-9.]+)", header)
+    degrees = re.search(r"nom_temperature\s*:\s*(-?[0-9.]+)", header)
+    if not volts or not degrees:
+        raise Missing(f"{libs[0]} gives no nominal voltage or temperature")
+    return name, f"{name} {float(volts[1]):g} V {float(degrees[1]):g} C"
 
 
 def run(command, log, seconds, cwd=ROOT):

@@ -22,6 +22,11 @@ RESULTS = ROOT / "build" / "flow" / "results" / "asap7" / "jauja_bc" / os.enviro
 LIMITS = {"idle": 15.0, "quarter": 40.0}
 RUNS = ("workload", "idle", "quarter")
 LIMIT_TEXT = "idle <= 15%, quarter <= 40% of workload"
+try:
+    CORNER, CORNER_TEXT = ng.power_corner()
+except (ng.Missing, OSError, ValueError) as error:
+    print(f"CHECK power_ratio no power corner: {error} (limit {LIMIT_TEXT}) FAIL")
+    sys.exit(1)
 ANNOTATED_PCT = 95.0
 
 
@@ -96,12 +101,18 @@ def signoff_power(test):
     table = folder / "signoff" / "power" / "instances.tsv"
     if not table.is_file():
         fail(f"signoff left no {table}")
-    rows = [line.split("\t") for line in table.read_text().splitlines()[1:]]
-    cells = [float(row[5]) for row in rows if len(row) == 6 and not row[1].startswith("fakeram")]
+    lines = table.read_text().splitlines()
+    header = lines[0].lower().split("\t") if lines else []
+    leakage_column = next((index for index, name in enumerate(header) if name.startswith("leakage")), None)
+    if leakage_column is None or len(header) != 6:
+        fail(f"{table} has no six columns with a leakage column: {lines[0] if lines else 'empty'}")
+    rows = [line.split("\t") for line in lines[1:]]
+    cells = [row for row in rows if len(row) == 6 and not row[1].startswith("fakeram")]
     if not cells:
         fail(f"no standard cells in {table}")
     window = next((note for note in check.get("notes", []) if "activity is counted" in note), "whole run")
-    return sum(cells) * 1e3, window
+    leakage = sum(float(row[leakage_column]) for row in cells) * 1e3
+    return sum(float(row[5]) for row in cells) * 1e3, leakage, window
 
 
 # =============================================================================
@@ -132,15 +143,16 @@ def verilate(folder, sources, top, extra):
     return program
 
 
-def tt_libs():
+def corner_libs():
+    """Liberty of every flavour at the power check's corner, the flow's dates first."""
     folder = ng.KIT / "lib" / "NLDM"
     found = []
-    for name in ("LVT", "SLVT"):
-        libs = [path for group in ("AO", "OA", "INVBUF", "SIMPLE", "SEQ")
-                for path in sorted(folder.glob(f"asap7sc7p5t_{group}_{name}_TT_nldm_*.lib*"))]
-        if len(libs) != 5:
-            fail(f"the kit's typical {name} Liberty files are not all under {folder}")
-        found += libs
+    for name in ("RVT", "LVT", "SLVT"):
+        for group in ("AO", "OA", "INVBUF", "SIMPLE", "SEQ"):
+            libs = sorted(folder.glob(f"asap7sc7p5t_{group}_{name}_{CORNER}_nldm_*.lib*"))
+            if not libs:
+                fail(f"the kit's {CORNER} {name} Liberty file of {group} is not under {folder}")
+            found.append(libs[0])
     macros = sorted(folder.glob("fakeram_256x*.lib"))
     if len(macros) != 2:
         fail(f"the fakeram Liberty files are not under {folder}")
@@ -243,7 +255,7 @@ puts "POWER END"
 
 
 def estimate():
-    libs, macro_libs = tt_libs()
+    libs, macro_libs = corner_libs()
 
     # Flat netlist, simulated and analysed alike
     try:
@@ -347,13 +359,15 @@ def parse_power(text, log, code):
 if design.name == "6_final.odb" or (design.suffix == ".odb" and "final" in design.stem):
     powers = {}
     for test in RUNS:
-        powers[test], window = signoff_power(test)
-        print(f"NOTE {test}: {powers[test]:.4f} mW standard cells; {window}")
-    source = f"final netlist {label}, parasitics extracted by signoff, activity of the bench windows"
+        powers[test], leakage, window = signoff_power(test)
+        print(f"NOTE {test}: {powers[test]:.4f} mW standard cells, of which leakage {leakage:.4f} mW, "
+              f"at {CORNER_TEXT}; {window}")
+    source = (f"final netlist {label}, {CORNER_TEXT}, parasitics extracted by signoff, "
+              f"activity of the bench windows")
 else:
     powers, parasitics = estimate()
     source = (f"ESTIMATE before the final database: netlist {label}, parasitics {parasitics}, "
-              f"typical corner, activity of the bench windows")
+              f"{CORNER_TEXT}, activity of the bench windows")
 
 if powers["workload"] <= 0:
     fail(f"the workload's standard-cell power is {powers['workload']:.4g} mW")

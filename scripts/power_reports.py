@@ -13,6 +13,8 @@ import sys
 from pathlib import Path
 
 sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import netlist_graph as ng  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 RESULTS = ROOT / "build" / "flow" / "results" / "asap7" / "jauja_bc" / os.environ.get("FLOW_VARIANT", "base")
@@ -210,7 +212,10 @@ if not gating:
 # Reports
 # =============================================================================
 
-corner = "TT 0.7 V 25 C, mode func (the corner of sign-off's power check)"
+try:
+    corner = f"{ng.power_corner()[1]}, mode func (the corner of sign-off's power check)"
+except (ng.Missing, OSError, ValueError) as error:
+    fail(f"no power corner: {error}")
 source = (f"final database {label}" if final else
           f"ESTIMATE before the final database: {label} (not the final database)")
 

@@ -78,7 +78,9 @@ ir_drop_pct = 3
 top_layer        = "M7"
 top_supply_layer = "M9"
 
+# Power, and the static drop at that power, at the slow corner of the targets
 [power]
+corner                   = "SS"
 macro_mw.fakeram_256x64  = 3.0
 macro_mw.fakeram_256x128 = 5.0
 
