@@ -43,7 +43,7 @@ against are given in the following table.
    jauja_bc_func_ff.lib,      (SS 0.63 V 100 C, FF 0.77 V 0 C)     ``write_timing_model`` with      the LEF, supply pins and area, and the
    jauja_bc_shift_ss.lib,                                          the SPEF, then supply pins and   arcs of the ports in section 2 against
    jauja_bc_shift_ff.lib                                           area edited                      the block's own timing
-   power_idle.rpt,            power by group and kind at TT, the   scripts/power_reports.py         sums against the total, ratios against
+   power_idle.rpt,            power by group and kind at SS, the   scripts/power_reports.py         sums against the total, ratios against
    power_quarter.rpt,         two ratios and the gated flops,      (``make power-reports``) from    scripts/power_ratio.py's line when that
    power_workload.rpt         for one engine and for sixteen       scripts/power_ratio.py's runs    script ran
    gating_share.log,          output of scripts/gating_share.py    scripts/power_reports.py         -
