@@ -15,11 +15,6 @@ OPENROAD    ?= openroad
 DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* I*xp*_ASAP7* N*xp*_ASAP7* \
             M*xp*_ASAP7* X*xp*_ASAP7* HA*xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-# Synthesis maps to LVT alone, so that SLVT cells come only where repair
-# needs them. An SLVT cell leaks about six times its LVT twin at SS 100 C,
-# where the power ratios are judged.
-SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
-
 ORFS := $(MAKE) --no-print-directory -C $(BUILD_DIR) -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
         WORK_HOME=$(BUILD_DIR) \
@@ -48,7 +43,7 @@ $(BUILD_DIR):
 
 synth: | $(BUILD_DIR)
 	$(STAMPS) restore
-	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	$(ORFS) synth
 	$(STAMPS) record
 
 floorplan: | $(BUILD_DIR)
