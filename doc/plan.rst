@@ -618,6 +618,28 @@ power (runs/e1_quarter_power.rst). The column gates and operand isolation
 above answer that. At idle the unit gates close and only the clock root and the
 ingress stay active, which is within the 15% limit.
 
+6.4 Leakage and threshold flavours
+----------------------------------
+
+Both power ratios hold at SS 0.63 V 100 C. There an LVT cell leaks about
+seven times its RVT twin and an SLVT cell about six times its LVT twin,
+and leakage does not follow the load. It even rises as activity falls,
+because more nodes rest in their leakier state. The budget above counts
+dynamic power only, and the leakage comes on top of both the numerator
+and the denominator. Without leakage the quarter-load run draws about 39%
+of full load, so the 40% limit leaves the standard cells about 0.3 mW of
+leakage at full load, about 1.5% of their power.
+
+The flow builds with LVT and SLVT cells, and synthesis already takes SLVT
+where it is faster. After routing, the repair round (scripts/eco_vt.tcl)
+moves every cell with setup slack to spare one threshold step higher,
+SLVT to LVT and LVT to RVT, in rounds of falling slack from 300 ps to
+35 ps. After each round, the swapped cells on any path below 10 ps of
+setup and the swapped drivers of slew misses go back one step. The twins
+share their layout except the threshold implant, so no wire moves. The
+clock tree and the scan-port line keep their flavour, because the tree's
+balance and the port budgets were closed with them.
+
 7. Floorplan and power grid
 ===========================
 
@@ -712,7 +734,8 @@ cut layers.
 7.5 Outline at RTL freeze
 -------------------------
 
-The RTL is frozen at commit 16f8a68. The die is 205.632 x 146.880 um
+The RTL was frozen at commit 16f8a68 and has changed once since, at
+commit 8a30be2, for the exponential table of section 2.3. The die is 205.632 x 146.880 um
 (30,203 um2, aspect 1.400) and the core 201.312 x 142.560 um (28,699 um2),
 2.16 um inside the die on every side. With the netlist of that RTL the
 cells and macros fill 52.9% of the core at floorplan (run P3) and 57% of it
