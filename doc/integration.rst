@@ -16,16 +16,16 @@ has its register port and scan ports on the south edge. The north edge has
 no pins. The views that the chip receives, and how each was checked, are
 listed in the jauja_bc hand-off views (section 1).
 
-Every figure below names the database that gave it. Run R7 (frozen RTL
-of 16f8a68, flow of commit 5872187), one ``make signoff`` on a clean
-checkout, is the current run and gives release 1.2 (commit a21ae0d), as
-recorded in "Runs R7 and R8: scan outputs buffered to the pin, release
-1.2". Its final database is that of the flow variant eco
+Every figure below names the database that gave it. Run R9 (RTL of
+commit 8a30be2, flow of commit 20b0d6e), one ``make signoff`` on a clean
+checkout, is the current run and gives release 1.3, as recorded in "Runs
+R9a, T4 and R9: exponential table, power at SS, leakage, release 1.3".
+Its final database is that of the flow variant eco
 (build/flow/results/asap7/jauja_bc/eco/6_final.odb), the routed layout
 after ``make eco-vt``, which sign-off judges. The views, the clock
 figures and the power figures come from it through ``make handoff`` and
-``make power-reports``. Run R5 (the layout of releases 1.0 and 1.1) is
-the run before it, given where the two are compared.
+``make power-reports``. Run R7 (the layout of release 1.2) is the run
+before it, given where the two are compared.
 
 The main figures are given in the following table.
 
@@ -39,9 +39,10 @@ The main figures are given in the following table.
    Routing layers used             M2 to M7 for signals, M8 and M9 for power   floorplan, every run
    Supply                          VDD and VSS, 0.7 V typical                  ASAP7
    Core clock                      938 ps (1.066 GHz) at SS 0.63 V 100 C       specification
-   Static drop inside the block    1.34% (9.4 mV)                              sign-off, run R7
-   Mean core clock insertion, SS   480.3 ps from the pin                       R7 eco 6_final.odb
-   Power at full load, engine      65.4 mW, of which SRAMs 40.1 mW (estimate)  R7 eco 6_final.odb
+   Static drop inside the block    1.65% (10.4 mV) at SS                       sign-off, run R9
+   Mean core clock insertion, SS   573.3 ps from the pin                       sign-off, run R9
+   Power at full load, engine      60.1 mW at SS, of which SRAMs 40.1 mW       R9 eco 6_final.odb
+                                   (estimate)
    ==============================  ==========================================  ============================
 
 2. Outline and pins
@@ -86,7 +87,7 @@ east edges, x on the south edge).
 Bus bits follow each other in index order. The functions of the ports are
 given in the jauja_bc interface definition (section 1). Every output comes
 from a flop through a port buffer, and every input meets a buffer first
-(sign-off, run R7).
+(sign-off, run R9).
 
 3. Routing over the block
 =========================
@@ -148,8 +149,9 @@ specification (section 7.4).
 ---------------
 
 The supply may drop at most 3% from the chip's pads to any cell. Inside
-the block the drop was 1.34% (9.4 mV) at the workload's power in run R7,
-as in runs R1, R3 and R5, measured by sign-off from the M9 pins with each 256x64 SRAM
+the block the drop was 1.65% (10.4 mV) at the workload's power at SS in
+run R9 (1.34% at TT in runs R1 to R7), measured by sign-off from the M9
+pins with each 256x64 SRAM
 taken at 3 mW and each 256x128 SRAM at 5 mW. That leaves 1.66% of the
 supply for the chip's grid up to the block's M9 pins, at each engine's
 own load.
@@ -184,25 +186,26 @@ latest) and the mean over the registers. The spread of the port registers,
 the first flops behind the data inputs and the last before the outputs,
 is given about that mean.
 
-.. table:: Insertion delay, run R7 eco 6_final.odb (extracted parasitics)
+.. table:: Insertion delay, run R9 eco 6_final.odb (extracted parasitics)
 
    ==========  ======  ==========  ==========  ==========  ==================================
    Clock       Corner  Earliest    Mean        Latest      Port registers about the mean
    ==========  ======  ==========  ==========  ==========  ==================================
-   core_clk    SS      362.2 ps    480.3 ps    567.7 ps    138, -18.7 to +28.9 ps
-   core_clk    FF      218.7 ps    289.7 ps    342.9 ps    138, -12.0 to +17.3 ps
-   cfg_clk     SS      113.9 ps    122.4 ps    132.2 ps    80, -6.3 to +9.8 ps
-   cfg_clk     FF      67.9 ps     72.1 ps     77.8 ps     80, -2.9 to +5.7 ps
+   core_clk    SS      312.3 ps    573.3 ps    660.8 ps    140, -39.6 to +28.0 ps
+   core_clk    FF      182.1 ps    331.7 ps    377.1 ps    140, -27.7 to +18.1 ps
+   cfg_clk     SS      132.3 ps    137.1 ps    140.6 ps    80, -4.8 to +3.5 ps
+   cfg_clk     FF      76.8 ps     78.8 ps     81.0 ps     80, -2.0 to +2.2 ps
    ==========  ======  ==========  ==========  ==========  ==================================
 
 Every figure starts at an ideal edge on the clock pin. The chip's own
-driver adds its delay into the pin's load, 19.9 fF on core_clk and 2.7 fF
+driver adds its delay into the pin's load, 22.5 fF on core_clk and 3.4 fF
 on cfg_clk at SS. The earliest arrivals are SRAM clock pins, which are
 hung ahead of the registers on purpose. Each port register must arrive within 30 ps or 5%
 of the period of the mean, whichever is larger, which is 46.9 ps for
-core_clk. These figures are ``make handoff``'s, taken without derates.
-Sign-off measures the same spread with its own method, and every port
-register of run R7 passed it (27.1 ps at worst at SS).
+core_clk. These figures are ``make clock-report``'s on the final database
+with its SPEF (CLOCK_ODB and CLOCK_SPEF), taken without derates, and the
+pin loads are ``make handoff``'s. Sign-off measures the same spread with
+its own method, and every port register of run R9 passed it.
 
 5.3 Port budgets
 ----------------
@@ -227,7 +230,7 @@ after the pin, before the next such arrival.
 Chain 0 and its ports belong to cfg_clk, every other chain to core_clk.
 Each budget assumes a BUFx2 driving the input and 10 fF on the output.
 Every port meets its budgets in both modes at SS, TT and FF (sign-off, run
-R7); each ``scan_in`` reaches its chain through an HB4 delay cell, which
+R9); each ``scan_in`` reaches its chain through an HB4 delay cell, which
 keeps the shift-in hold with margin, and each ``scan_out`` leaves it
 through a BUFx2 at the pin, fed by a BUFx4 beside the chain's last flop
 and repeaters at most 80 um apart.
@@ -235,23 +238,28 @@ and repeaters at most 80 um apart.
 The constraints limit the transition at every output pin to 320 ps into
 their 10 fF load, and sign-off judges it. The chip can expect the
 transitions of the following table, the slower of rise and fall at 10 fF
-in the timing models of run R7 (``make handoff``,
+in the timing models of run R9 (``make handoff``,
 build/handoff/output_transitions.txt lists every pin).
 
-.. table:: Output transitions at 10 fF, run R7 models
+.. table:: Output transitions at 10 fF, run R9 models
 
    ======================  ==========================  ==========================
    Outputs                 SS 0.63 V 100 C             FF 0.77 V 0 C
    ======================  ==========================  ==========================
-   ``scan_out[0:19]``      66.5 to 68.9 ps             31.6 to 33.4 ps
-   ``call_data``,          97.2 to 269.2 ps                      53.4 to 127.7 ps
+   ``scan_out[0:19]``      66.2 to 68.7 ps             31.3 to 33.4 ps
+   ``call_data``,          112.6 to 317.1 ps           56.8 to 139.6 ps
    ``call_valid``
-   ``patch_tready``        217.0 ps                        102.0 ps
-   ``cfg_ack``,            192.0 to 222.9 ps                       87.9 to 104.1 ps
+   ``patch_tready``        204.0 ps                    115.3 ps
+   ``cfg_ack``,            128.9 to 287.2 ps           60.9 to 121.8 ps
    ``cfg_rdata``
-   every output            at most 269.2 ps            at most 127.7 ps
-                           (``call_data[18]``)         (``call_data[18]``)
+   every output            at most 317.1 ps            at most 139.6 ps
+                           (``call_data[22]``)         (``call_data[16]``)
    ======================  ==========================  ==========================
+
+The output registers and their drivers took RVT twins in the repair
+round's leakage recovery wherever setup allowed, so the slowest
+``call_data`` pins now switch within 3 ps of the limit (run R7, before
+the recovery: 269.2 ps).
 
 Release 1.1 drove each scan line from one BUFx2 beside the last flop, and
 its ``scan_out`` pins switched in up to 703 ps at SS (619 ps at FF); the
@@ -318,7 +326,7 @@ of its own, and the sixteen share no register.
 =======
 
 Every flop except those of the two reset synchronizers is a scan flop, on
-20 chains of at most 500 flops each (8,333 flops in run R7, and every
+20 chains of at most 500 flops each (8,333 flops in run R9, and every
 chain shifted its pattern through in the project's simulation). Chain 0
 holds the ``cfg_clk`` flops and chains 1 to 19 the ``core_clk`` flops, and
 no chain mixes the clocks. ``scan_en`` high selects shift in both domains
@@ -328,63 +336,69 @@ placement, so their order is known only from the final netlist. The last
 flop of each chain is a functional register, so the chain's scan-out
 buffers switch in functional mode as well: on run R7 its 73 cells drew
 0.09% of the standard-cell power at quarter load and 0.10% at the
-workload.
+workload, at TT (not measured again on R9).
 
 9. Power
 ========
 
 The power of one engine and of sixteen at each bench workload is given in
-the following table. The figures come from sign-off's power check on run
-R7's final database (eco 6_final.odb), as scripts/power_ratio.py runs it for
-each workload, at TT 0.7 V 25 C in the ``func`` mode with extracted
-parasitics and the activity of the window that the bench prints for power.
-Sixteen engines are taken to run the same workload.
+the following table, at SS 0.63 V 100 C, the corner of the power
+targets. The figures come from sign-off's power check on run R9's final
+database (eco 6_final.odb), as scripts/power_ratio.py runs it for each
+workload, in the ``func`` mode with extracted parasitics and the activity
+of the window that the bench prints for power. Sixteen engines are taken
+to run the same workload.
 
-.. table:: Power per engine and for sixteen, run R7 eco 6_final.odb
+.. table:: Power per engine and for sixteen at SS 0.63 V 100 C, run R9 eco 6_final.odb
 
-   ==========  ==============  ==============  ================  ============  =================
-   Workload    Standard cells  Of which clock  SRAMs (estimate)  Engine        Sixteen engines
-   ==========  ==============  ==============  ================  ============  =================
-   idle        1.36 mW         0.87 mW         40.01 mW          41.37 mW      662.0 mW
-   quarter     10.03 mW        3.22 mW         40.08 mW          50.11 mW      801.7 mW
-   workload    25.32 mW        5.81 mW         40.08 mW          65.41 mW      1,046.5 mW
-   ==========  ==============  ==============  ================  ============  =================
+   ==========  ==============  ==============  ==============  ================  ============  =================
+   Workload    Standard cells  Of which clock  Of which        SRAMs (estimate)  Engine        Sixteen engines
+                                               leakage
+   ==========  ==============  ==============  ==============  ================  ============  =================
+   idle        1.72 mW         0.80 mW         0.86 mW         40.01 mW          41.73 mW      667.6 mW
+   quarter     8.30 mW         2.69 mW         0.75 mW         40.06 mW          48.36 mW      773.7 mW
+   workload    20.06 mW        4.87 mW         0.62 mW         40.06 mW          60.12 mW      961.9 mW
+   ==========  ==============  ==============  ==============  ================  ============  =================
 
 The SRAM figures are estimates, because the fakeram models have a typical
 view only. Sign-off adds the specification's figure of each macro (3 mW
 for a 256x64 bank and 5 mW for a 256x128 bank, 22 mW per engine) to their
-Liberty power of about 18 mW. Quarter load draws 39.6% and idle 5.4% of
-the full-load standard-cell power (limits 40% and 15%, against 39.7% and
-5.5% in run R5), and 99.7% of the flops (8,313 of 8,337) sit behind a
-clock gate. For the whole workload run rather than its power window,
-sign-off gave 52.7 mW, of which 3.2 mW in the clock network. The reports
-of ``make power-reports`` split each figure further by registers, logic
-and kind.
+Liberty power of about 18 mW, of which 0.77 mW is leakage. At SS quarter
+load draws 41.4% and idle 8.6% of the full-load standard-cell power
+(limits 40% and 15%), so the quarter-load target is missed and stands in
+the block's open items. The standard cells leak more the less they
+switch, because more nodes rest in their leakier state. Without leakage
+the quarter-load run draws 38.9% of full load. 99.7% of the flops (8,313
+of 8,337) sit behind a clock gate. For the whole workload run rather than
+its power window, sign-off gave 50.4 mW at SS, of which 2.7 mW in the
+clock network and 1.47 mW of leakage, SRAMs included. The reports of
+``make power-reports`` split each figure further by registers, logic and
+kind. Release 1.2's figures were taken at TT 0.7 V 25 C (quarter 39.6%,
+idle 5.4%) and do not hold at SS.
 
 10. Open items
 ==============
 
-Release 1.2 (commit a21ae0d) carries run R7's layout and views: one
-``make signoff`` on a clean checkout of commit 5872187 built it, and
-sign-off ended SIGNOFF PASS on it once its own views were committed
-(runs/r7_r8_release_1_2.rst). Release 1.1 (commit 8fb7bf8) is run R5's
-layout, whose scan outputs switched slowly at the pins. What the chip
-team must still know, the narrow margins and the estimates, is given in
-the following table, with the database that gave each.
+Release 1.3 carries run R9's layout and views: one ``make signoff`` on a
+clean checkout built it, and sign-off ended SIGNOFF PASS on it once its
+own views were committed (runs/r9_release_1_3.rst). Release 1.2 (commit
+a21ae0d) is run R7's layout, whose exponential table let a call's quality
+fall as its runner-up moved away. What the chip team must still know, the
+missed target, the narrow margins and the estimates, is given in the
+following table, with the database that gave each.
 
 .. table:: Margins and estimates
 
    ========================================  ==============================================  ===================
    Item                                      Figure                                          Source
    ========================================  ==============================================  ===================
-   Hold slack, func and shift FF             +2.2 ps for the block alone, after the repair   sign-off, R7
-                                             round (release 1.1: +2.7 ps); not timed flat
+   Quarter-load power at SS                  41.4% of full load against 40%, missed          own check, R9
+   Hold slack, func and shift FF             +1.0 ps for the block alone; not timed flat     sign-off, R9
                                              in a chip
-   Setup slack, func SS                      +13.6 ps (release 1.1: +15.1 ps)                sign-off, R7
-   Quarter-load power                        39.6% of full load against 40%, a margin of     own check, R7
-                                             0.4 points
-   Slowest output at the pins                ``call_data[18]``, 269.2 ps into 10 fF at SS    timing models, R7
+   Setup slack, func SS                      +10.0 ps, the leakage recovery's margin         sign-off, R9
+   Slowest output at the pins                ``call_data[22]``, 317.1 ps into 10 fF at SS    timing models, R9
                                              against 320 ps
+   Clock-pin slew, TT                        59.6 ps against 60 ps                           sign-off, R9
    SRAM timing                               typical view only, 10% derate at every corner   fakeram models
    SRAM power                                estimate, Liberty plus the specification's      fakeram models
                                              figure per macro
@@ -395,6 +409,8 @@ the following table, with the database that gave each.
    ========================================  ==============================================  ===================
 
 The block's layout is the flow's routed layout after a metal-free repair
-round (``make eco-vt``): on R7, fifteen clock buffers above registers with
-the thinnest hold at FF took the SLVT flavour of the same footprint, and
-no wire moved.
+round (``make eco-vt``). On R9 no cell needed SLVT for setup, slew or
+hold, and the leakage recovery moved 64,432 cells one threshold step
+higher (61,824 to RVT, 2,608 from SLVT to LVT) with no wire moved, which
+took the standard cells' leakage at SS from 1.65 to 0.61 mW by the
+round's own estimate. 4,758 of the 79,803 cells (6.0%) stay SLVT.

@@ -138,6 +138,25 @@ file named in the last column.
                        clean
                        checkout,
                        PASS, exit 0
+   R9a     8a30be2     global route  +0.03         0             +10.0      0         -        16,261      r9_release_1_3.rst
+   R9a     8a30be2     eco-vt of     +3.0          0             +2.1 (FF)  0         0        -           r9_release_1_3.rst
+                       ccd8100,
+                       sign-off
+                       timing
+   T4      ccd8100     global route  +0.01         0             +10.0      0         -        16,379      r9_release_1_3.rst
+                       (synthesis
+                       LVT alone)
+   R9      ccd8100,    make          +10.0         0             +1.0 (FF)  0         0        10,524      r9_release_1_3.rst
+           20b0d6e     signoff,                                             (global)           (cells)
+                       clean
+                       checkout;
+                       FAIL on
+                       rebuilt and
+                       record
+   R9      35318d8     sign-off      +10.0         0             +1.0 (FF)  0         0        10,524      r9_release_1_3.rst
+                       --record,                                            (global)           (cells)
+                       views of R9,
+                       PASS
    ======  ==========  ============  ============  ============  =========  ========  =======  ==========  =======================
 
 C1 ran on the RTL before the power change (b9bd5a2) with flow settings
@@ -159,3 +178,11 @@ changes (80 um stretches measured from the pin's centre: 33 repeaters,
 where T3 v2 placed 35), with release 1.1's views still committed; its
 views and record are commit a21ae0d, release 1.2. R8 is ``make signoff``
 on a fresh clone of a21ae0d and repeats R7's databases byte for byte.
+R9a is the first layout of the new RTL (8a30be2) with release 1.2's flow,
+built in the working folder; its repair-round row is sign-off's timing on
+its eco database. T4 is R9a's flow with SLVT kept out of synthesis, to
+global route. R9 is ``make signoff`` on a fresh clone of ccd8100,
+fast-forwarded to 20b0d6e before its repair round, and repeats R9a's
+databases byte for byte; its sign-off steps were first run on the equal
+build of the working folder (R9s), whose views and record are commit
+35318d8, release 1.3.

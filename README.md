@@ -14,169 +14,176 @@ The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review findings are in doc/design_review.rst, and
 the notes for chip integration are in doc/integration.rst.
 
-![jauja_bc routed, run R7](doc/figures/jauja_bc_routed.png)
+![jauja_bc routed, run R9](doc/figures/jauja_bc_routed.png)
 
-The picture is the flow's final drawing of run R7's layout, the layout of
-release 1.2 (flow of commit 5872187; the variant eco after the
-metal-free repair round), reduced by scripts/routed_picture.sh: the
-history pair in the north-west corner, the feature, weight and parameter
-macros along the south edge, and the standard cells spread over the rest
-of the core.
+The picture is the flow's final drawing of run R9's layout, the layout of
+release 1.3 (the variant eco after the metal-free repair round), reduced
+by scripts/routed_picture.sh: the history pair in the north-west corner,
+the feature, weight and parameter macros along the south edge, and the
+standard cells spread over the rest of the core.
 
 ## Status
 
-**Release 1.2 is commit a21ae0d, signed off from one clean `make
-signoff` (run R8).** It is release 1.1's design with its
-scan outputs driven to the pins: each `scan_out` line has a BUFx4 beside
-the chain's last flop, BUFx4 repeaters at most 80 um apart and a BUFx2 at
-the pin (doc/plan.rst, section 6.1), and the constraints limit the
-transition at every output pin to 320 ps into 10 fF, so that the flow
-repairs it and sign-off judges it. The RTL is unchanged. `make signoff`
-now exits non-zero when any of its steps failed and names the step.
+**Release 1.3 is commit 35318d8 (local tag release-1.3). Sign-off passes
+on its layout (SIGNOFF PASS jauja_bc: 29 passed), but the quarter-load
+power target is missed at SS: 41.4% against 40%**, listed in
+signoff/pending. Release 1.3 changes two things against release 1.2:
 
-- Run R7 (runs/r7_r8_release_1_2.rst): one `make signoff` on a fresh
-  clone of commit 5872187 with no build folder, at the pinned 12 threads,
-  alone on this machine (15 cores) but for a few single-thread probes of
-  seconds, built the layout in **130 min 15 s**.
-  Its sign-off passed every check but `rebuilt`, since the committed
-  views were still release 1.1's, and `make signoff` exited 2 naming that
-  step. Its views and record were then committed (a21ae0d), and `signoff
-  run --record` on R7's build ended **SIGNOFF PASS jauja_bc: 29 passed**
-  (rebuilt 5 of 5).
-- Run R8 (same record): one `make signoff` on a fresh clone of the
-  release commit a21ae0d with no build folder, at 12 threads, ended
-  **SIGNOFF PASS jauja_bc: 30 passed** (not applicable: frozen, antenna,
-  levels, faults; rebuilt 5 of 5, record 18 of 18 within 2%), every own
-  check and the hand-off passed, and it printed `make signoff: every
-  step passed` and exited 0 after **145 min 38 s** (with two `make test`
-  runs and a trial beside it). Its databases equal R7's byte for byte
-  from synthesis to the final database, and its sign-off figures equal
-  R7's to the last digit. `signoff run --release -j 8` on R8's build then ended
-  **SIGNOFF PASS jauja_bc: 30 passed** (record 18 of 18) in 14 min 55 s.
-  signoff/pending is empty.
+- The softmax exponential table (doc/plan.rst, section 2.3). The old
+  table let a call's quality fall as its runner-up moved further below
+  the winner (17 at d = 63, 15 at d = 64, 63 at d = 80 to 95, then 18 and
+  21). Each segment now takes its start value and chord slope rounded to
+  Q1.7, so no term rises with d. The RTL, the model, the generated cases
+  and the specification changed together (commit 8a30be2), and the bench
+  run `runner_up` sweeps d from 0 to 255 and fails on any fall; it failed
+  on the old RTL.
+- The power ratios are judged at SS 0.63 V 100 C, as the requirements
+  place them (the locked limits set sign-off's power corner to SS). At SS
+  the standard cells leak about seven times more than at TT, and the
+  leakage does not follow the load. The repair round now moves every cell
+  with setup slack to spare one threshold step higher (SLVT to LVT, LVT to
+  RVT, doc/plan.rst, section 6.4), which took the leakage at SS from 1.65
+  to 0.61 mW. The quarter-load ratio still comes out at 41.4%.
 
-The hand-off models of R7 give every `scan_out` pin at most **68.9 ps**
-of transition into 10 fF at SS and 33.4 ps at FF (release 1.1: 703.1 and
-619.0 ps), and every output at most 269.2 ps at SS (`call_data[18]`),
-against the limit of 320 ps; `make handoff` now fails on any output over
-that limit.
+Runs (runs/r9_release_1_3.rst):
 
-**RTL freeze**: the RTL is frozen at commit 16f8a68 (doc/plan.rst,
-section 7.5). The die is 205.632 x 146.880 um (30,203 um2, aspect 1.400),
-the core 201.312 x 142.560 um; the frozen netlist fills 52.8% of the core
-at floorplan and 56.4% when routed (run R7).
+- Run R9: one `make signoff` on a fresh clone of commit ccd8100 with no
+  build folder, at the pinned 12 threads. The clone was fast-forwarded to
+  20b0d6e before its repair round started; that commit changed only
+  scripts/eco_vt.tcl (XOR and XNOR cells join the leakage recovery) and a
+  view document, no input of the flow stages. Its databases equal those of
+  run R9a (the first layout of the new RTL in the working folder) byte for
+  byte from synthesis to the final eco database. It took 90 min from an
+  empty folder to the routed final database, beside other runs.
+- Its sign-off and own checks were first run on the equal build in the
+  working folder (R9s): SIGNOFF FAIL only on `rebuilt` (release 1.2's
+  views) and `record`; the own checks failed on the quarter-load power and
+  on the scan shift simulation, whose flop models lacked the RVT flavour
+  (fixed in 1d76e0f; all 20 chains then shift every pattern). With R9's
+  views committed, `signoff run --record` ended **SIGNOFF PASS jauja_bc: 29
+  passed** (rebuilt 5 of 5).
+- Not done: a second clean `make signoff` of the release commit itself, to
+  show that it rebuilds and exits with every step passed. It would still
+  exit non-zero, since the quarter-load check fails.
+
+**RTL**: frozen at commit 16f8a68 and changed once since, at 8a30be2, for
+the exponential table. The die is 205.632 x 146.880 um (30,203 um2,
+aspect 1.400), the core 201.312 x 142.560 um; the netlist fills 52.9% of
+the core at floorplan and 56.7% when routed (run R9).
 
 **How the released layout is built**: `make signoff` runs `make gds` at
 12 threads from an empty build folder, then `make eco-vt` (the metal-free
-repair round, scripts/eco_vt.tcl: 15 clock buffers to the SLVT flavour
-of the same footprint for hold at FF on R7, no wire moved), and then, each
-even after an earlier one failed, `make handoff`, the full `signoff run`
-at `-j 8`, the own checks and `make power-reports`. It fails if any of
-them failed (`make signoff: FAILED steps: ...`). Sign-off judges the flow
-variant eco.
+repair round, scripts/eco_vt.tcl: SLVT twins for setup, slew and hold, then
+leakage recovery; on R9 no cell needed SLVT and 64,432 cells went one step
+higher), and then, each even after an earlier one failed, `make handoff`,
+the full `signoff run` at `-j 8`, the own checks and `make
+power-reports`. It fails if any of them failed (`make signoff: FAILED
+steps: ...`). Sign-off judges the flow variant eco. Because the
+quarter-load check fails, `make signoff` on release 1.3 ends with
+`FAILED steps: own-checks`.
 
-**Durations depend on the host.** On this machine (15 cores, 48 GiB,
-runs at the pinned 12 threads): R7 took 130 min 15 s for `make signoff`,
-88 min 21 s of it from an empty folder to GDS and 55 min 29 s of that in
-detailed routing; R8 took 145 min 38 s (103 min 29 s to GDS, 63 min
-55 s of detailed routing) with other runs beside it; release 1.1's run R6
-took 146 min 29 s, with a 4-thread trial beside it. On another machine of the same kind, the same command on
-release 1.1's layout gave the same figures to the last digit but took
-5 h 10 min, with 2 h 43 min of detailed routing (figures from that
-machine; its logs are not in this repository). A release run is therefore
-started early enough in a working session to finish even at that pace,
-and the repeat run (R8) only after the first has ended.
+**Earlier repair scripts**: flow/eco.tcl (`make eco`, the repair round
+with rerouting) is kept in the tree, outside `make signoff` and CI; it
+last ran on run R3's layout at commit f95be01 (runs/r3_closure.rst,
+section 6) and did not converge.
 
-Closed (runs R7 and R8, released layout):
+**Durations depend on the host.** On this machine (15 cores, 48 GiB, the
+pinned 12 threads): R9 took 90 min to the routed final database; R7
+(release 1.2) took 130 min 15 s for the whole `make signoff`. On another
+machine of the same kind, release 1.1's `make signoff` took 5 h 10 min
+(figures from that machine; its logs are not in this repository), so a
+release run is started early in a working session.
 
-- Function: bench, coverage, mutants (96.7%; 86.7% by the main bench
-  alone), gate-level runs, equivalence, RTL match, structure and
-  clock-domain crossings.
-- Timing at SS, TT and FF in both modes: setup +13.6 ps and hold +2.2 ps
-  worst; clocks (port-register skew 27.1 ps against 46.9 ps at SS, clock
-  pin slew 54.9 ps against 60 ps at TT); slew (294.7 ps at SS, the output
-  pins included), capacitance and port buffers.
+Closed (run R9, released layout):
+
+- Function: bench (15 of 15 items, `runner_up` included), coverage,
+  mutants (93.3%, control 100%), gate-level runs, equivalence, RTL match,
+  structure and clock-domain crossings.
+- Timing at SS, TT and FF in both modes: setup +10.0 ps and hold +1.0 ps
+  worst; clocks (port-register skew 39.6 ps against 46.9 ps at SS, clock
+  pin slew 59.6 ps against 60 ps at TT); slew (316.9 ps at SS against 320
+  ps, at `call_data[22]`), capacitance and port buffers.
 - Output transitions at the pins: every output within 320 ps into 10 fF
-  at SS and FF in the models, `scan_out` within 68.9 ps.
+  at SS and FF in the models (at most 317.1 ps at SS), `scan_out` within
+  68.7 ps.
 - Placement, macros, power grid, routing (no violation), DRC, LVS, static
-  IR drop (1.34%), power, parasitics, corners, SDC, exceptions, the
+  IR drop (1.65% at SS), power, parasitics, corners, SDC, exceptions, the
   hand-off views held equal to the committed ones, and the record.
-- The project's own checks: idle 5.4% and quarter load 39.6% of full load
-  (limits 15% and 40%), 99.7% of flops behind clock gates, SLVT 16.2%,
-  scan shift on 20 chains, no unknown control output, history latency 3.
-- The hand-off views: `make handoff` passes 136 of 136 model items and
-  the output-transition check.
-- `make signoff` reports its verdict in its exit status; seen failing with
-  four steps named on a build folder without a layout.
+- The project's own checks, except the quarter-load power: idle 8.6% of
+  full load at SS (limit 15%), 99.7% of flops behind clock gates, SLVT
+  6.0%, scan shift on 20 chains, no unknown control output, history
+  latency 3.
+- The hand-off views: `make handoff` passes every model item and the
+  output-transition check.
 
 Open, weak or not done:
 
-- Hold at FF is +2.2 ps, 0.5 ps below release 1.1's +2.7 ps. The repair
-  round stops as soon as the worst hold reaches 2.0 ps; release 1.1's
-  last swap happened to overshoot further. A higher stop margin was tried
-  on R7's routed database (runs/r7_r8_release_1_2.rst, section 6) and is
-  not in release 1.2. Flat chip timing, where hold inside a block can read
-  several ps worse, was not run.
-- Setup fell from +15.1 ps to +13.6 ps. The worst path is now a
-  requantizer path whose capture branch arrives 31.6 ps early below a
-  common buffer, one more case of the tree imbalance below the gates: the
-  tree's balance target of doc/plan.rst, section 5.3 (every register
+- **Quarter-load power at SS: 41.4% of full load against 40%** (own
+  check, R9; signoff/pending). Without leakage the quarter-load run draws
+  38.9%; the standard cells leak 0.62 mW at full load, 0.75 mW at quarter
+  load and 0.86 mW idle, so about 0.3 mW of leakage at full load would
+  meet the limit. Most of what remains is in SLVT cells that synthesis
+  placed on the critical paths. A trial with synthesis in LVT alone (T4)
+  had 40% less leakage and equal timing at global route, but its setting
+  never reached the synthesis of `make gds` and was taken out (6bb31e2);
+  it is the next step, as a new layout.
+- Release 1.2's power ratios (39.6% and 5.4%) were taken at TT and do
+  not hold at SS.
+- Thin margins after the leakage recovery: hold +1.0 ps at FF (flat chip
+  timing, where hold inside a block can read several ps worse, was not
+  run), data slew 316.9 ps and the slowest output 317.1 ps against 320 ps,
+  since output drivers took RVT twins, and clock-pin slew 59.6 ps against
+  60 ps. The recovery keeps 10 ps of setup but no slew or hold margin
+  beyond the limits.
+- The tree's balance target of doc/plan.rst, section 5.3 (every register
   within 30 ps of the mean) is still missed.
-- Quarter-load power passes by 0.4 points (39.6% against 40%); the 73
-  scan-out cells draw 0.09% of it.
-- The repair round with rerouting (`make eco`) does not converge (run
-  R3); the router's own checker finds 735 violations on an unchanged
-  final database that the flow's router had ended with none
-  (runs/r4_r5_closure.rst, section 1). It is not used.
-- A new layout fails sign-off's `rebuilt` check in its first `make
-  signoff` until its own views are committed, so a release takes two
-  runs: one to build the layout and its views, one to show that the
-  commit holding them rebuilds and signs off.
-- The cell count is 78,094 after synthesis against the first estimate of
-  50,000, within the limit of 100,000 (doc/plan.rst, section 8.2).
+- The repair round with rerouting (`make eco`) does not converge (run R3)
+  and is not used.
+- A new layout fails sign-off's `rebuilt` check until its own views are
+  committed, so a release takes two runs; the second, on the release
+  commit, was not run for release 1.3.
 
 ## Targets and results
 
 Each figure names the run that made it. Sign-off figures come from the
-full `signoff run` on R7's layout (RTL of 16f8a68, flow of 5872187),
-recorded in runs/signoff.csv at commit a21ae0d; the flow figures from the
-runs in runs/README.rst.
+full `signoff run` on R9's layout (RTL of 8a30be2, flow of 20b0d6e),
+recorded in runs/signoff.csv at commit 35318d8; power figures are at SS
+0.63 V 100 C; the flow figures come from the runs in runs/README.rst.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clocks per 32 calls | at most 1,536 | 1,480 a batch in steady state, mean 1,462 from the 64th call to the last | steady state: schedule of the specification, section 3.3, mean: signoff bench, R7 |
-| Bench runs | all pass | 14 of 14 items | signoff bench, R7 |
-| Line and branch coverage | at least 90% | 98.9% and 98.3% | signoff coverage, R7 |
-| Mutants caught (all, control) | 85%, 70% | 96.7% (86.7% by the main bench), 100% | signoff mutants, R7 |
-| Reference model tests | all pass | 126 of 126 | pytest, 8dbd532 |
-| Crossings, gate-level runs, equivalence | pass | pass | signoff, R7 |
-| Cells after synthesis | at most 100,000 (first estimate 50,000) | 78,094 | signoff size, R7 |
-| Utilization at floorplan | 52% | 52.8% | check_floorplan, R7 |
-| Die aspect, long side west to east | 1.4:1 | 1.400 (205.63 x 146.88 um) | R7 |
-| Die area (fixed at RTL freeze) | 30,203 um2 | 30,203 um2 | signoff goals, R7 |
-| Pins on their edges, M7 bands | all, 3 of a ninth | 225 of 225, 3 of 22.37 um | check_floorplan, R7 |
-| Global-route overflow | 0 | 0 | R7 |
-| Detailed routing | 0 violations, well under 2 h | 0 after 5 passes, 55 min 29 s at 12 threads on this host | R7 (5872187) |
-| Flow, empty folder to GDS | - | 88 min 21 s at 12 threads on this host | R7 (5872187) |
-| Scan chains | at most 500 flops, one clock each | 20 chains, longest 435, shift simulation passes | R7 final database |
-| Flops behind clock gates | at least 92% | 99.7% | scripts/gating_share.py, R7 |
-| SLVT share of cells | at most 28% | 16.2% | scripts/vt_share.py, R7 |
+| Core clocks per 32 calls | at most 1,536 | 1,480 a batch in steady state; mean 1,462 from the 64th call to the last | specification, section 3.3; signoff bench, R9 |
+| Bench runs | all pass | 15 of 15 items | signoff bench, R9 |
+| Quality never falls as the runner-up drops | no fall over d = 0 to 255 | 0 falls | bench run `runner_up`, R9 |
+| Line and branch coverage | at least 90% | 98.9% and 98.3% | signoff coverage, R9 |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 100% | signoff mutants, R9 |
+| Reference model tests | all pass | 134 of 134 | pytest, 35318d8 |
+| Crossings, gate-level runs, equivalence | pass | pass | signoff, R9 |
+| Cells after synthesis | at most 100,000 (first estimate 50,000) | 78,208 | signoff size, R9 |
+| Utilization at floorplan | 52% | 52.9% | check_floorplan, R9 |
+| Die aspect, long side west to east | 1.4:1 | 1.400 (205.63 x 146.88 um) | R9 |
+| Die area (fixed at RTL freeze) | 30,203 um2 | 30,203 um2 | signoff goals, R9 |
+| Global-route overflow | 0 | 0 | R9 |
+| Detailed routing | 0 violations | 0 | signoff routing, R9 |
+| Scan chains | at most 500 flops, one clock each | 20 chains, longest 435, shift simulation passes | R9 final database, 1d76e0f |
+| Flops behind clock gates | at least 92% | 99.7% | scripts/gating_share.py, R9 |
+| SLVT share of cells | at most 28% | 6.0% | scripts/vt_share.py, R9 |
 | History read latency | at most 5 clocks | 3 | scripts/history_latency.py (RTL) |
 | No unknown control output after reset | none | 0 of 2,171 samples | scripts/fourstate_sim.py (RTL) |
-| Idle power / full load | at most 15% | 5.4% | scripts/power_ratio.py, R7 |
-| Quarter-load power / full load | at most 40% | 39.6% | scripts/power_ratio.py, R7 |
-| Setup slack, routed (func SS / TT / FF) | at least 0 | +13.6 / +197.0 / +254.1 ps | signoff slack, R7 |
-| Hold slack, routed (func SS / TT / FF) | at least 0 | +18.1 / +11.1 / +2.2 ps | signoff slack, R7 |
-| Slew at SS, output pins included | at most 320 ps | 294.7 ps | signoff electrical, R7 |
-| Output transition at the pins, 10 fF, SS | at most 320 ps | `scan_out` up to 68.9 ps, others up to 269.2 ps (`call_data[18]`) | timing models, R7 |
-| Output transition at the pins, 10 fF, FF | at most 320 ps | `scan_out` up to 33.4 ps, others up to 127.7 ps | timing models, R7 |
-| Port register skew, SS | at most 46.9 ps | 27.1 ps | signoff clocks, R7 |
-| Clock-pin slew at TT | at most 60 ps | 54.9 ps | signoff clocks, R7 |
-| Static IR drop | at most 3% | 1.34% (9.4 mV) | signoff ir, R7 |
-| DRC, LVS, routing | clean | pass, pass, 0 violations | signoff drc, lvs, routing, R7 |
-| Power at the workload | - | 52.7 mW (SRAMs 40.0, clock 3.2) | signoff power, R7 |
-| Hand-off model check | all items | 136 of 136, every output within 320 ps | make handoff, R7 |
-| `make signoff` from a clean checkout | one command, exit status the verdict | R7: 130 min 15 s, exit 2 (`rebuilt` only, views of release 1.1); R8: 145 min 38 s, exit 0, SIGNOFF PASS | R7 (5872187), R8 (a21ae0d) |
+| Idle power / full load, SS 0.63 V 100 C | at most 15% | 8.6% (leakage 0.86 of 1.72 mW) | scripts/power_ratio.py, R9 |
+| Quarter-load power / full load, SS 0.63 V 100 C | at most 40% | **41.4% (missed; leakage 0.75 of 8.30 mW)** | scripts/power_ratio.py, R9 |
+| Full-load standard-cell power, SS 0.63 V 100 C | - | 20.06 mW, of which leakage 0.62 mW | scripts/power_ratio.py, R9 |
+| Setup slack, routed (func SS / TT / FF) | at least 0 | +10.0 / +180.5 / +252.8 ps | signoff slack, R9 |
+| Hold slack, routed (func SS / TT / FF) | at least 0 | +19.5 / +9.1 / +1.0 ps | signoff slack, R9 |
+| Slew at SS, output pins included | at most 320 ps | 316.9 ps | signoff electrical, R9 |
+| Output transition at the pins, 10 fF | at most 320 ps | at most 317.1 ps at SS, 139.6 ps at FF; `scan_out` at most 68.7 ps | timing models, R9 |
+| Port register skew, SS | at most 46.9 ps | 39.6 ps | signoff clocks, R9 |
+| Clock-pin slew at TT | at most 60 ps | 59.6 ps | signoff clocks, R9 |
+| Static IR drop, SS | at most 3% | 1.65% (10.4 mV) | signoff ir, R9 |
+| DRC, LVS, routing | clean | pass, pass, 0 violations | signoff drc, lvs, routing, R9 |
+| Power at the workload, SS 0.63 V 100 C | - | 50.4 mW (SRAMs 40.0, clock 2.7, leakage 1.47 with the SRAMs) | signoff power, R9 |
+| Hand-off model check | all items | every item, every output within 320 ps | make handoff, R9 |
+| `make signoff` from a clean checkout | one command, exit status the verdict | R9: flow to the final database in 90 min; sign-off FAIL on `rebuilt` until its views were committed, then SIGNOFF PASS; own check quarter-load power FAIL | R9 (ccd8100, 20b0d6e) |
 
 ## Use
 
