@@ -54,7 +54,12 @@ Runs (runs/r9_release_1_3.rst):
   view document, no input of the flow stages. Its databases equal those of
   run R9a (the first layout of the new RTL in the working folder) byte for
   byte from synthesis to the final eco database. It took 90 min from an
-  empty folder to the routed final database, beside other runs.
+  empty folder to the routed final database and **148 min 44 s** in all,
+  beside other runs, and ended `make signoff: FAILED steps:
+  signoff-run(1:SIGNOFF FAIL jauja_bc (not signed off): 28 passed; failed:
+  rebuilt, record; ...) own-checks` with exit status 2: its views were
+  release 1.2's, its clone did not yet hold the RVT flop models of the
+  scan shift simulation, and the quarter-load power is missed.
 - Its sign-off and own checks were first run on the equal build in the
   working folder (R9s): SIGNOFF FAIL only on `rebuilt` (release 1.2's
   views) and `record`; the own checks failed on the quarter-load power and
@@ -62,6 +67,15 @@ Runs (runs/r9_release_1_3.rst):
   (fixed in 1d76e0f; all 20 chains then shift every pattern). With R9's
   views committed, `signoff run --record` ended **SIGNOFF PASS jauja_bc: 29
   passed** (rebuilt 5 of 5).
+- `signoff run --release -j 6` on the same build at 35318d8: **SIGNOFF
+  FAIL jauja_bc: 29 passed; failed: mutants** (19 min 44 s). At a release
+  only the design's own bench counts, and it catches 25 of 30 mutants
+  (83.3% against 85%; release 1.2: 26 of 30). Mutant 3 (row 1's MAC
+  enable loses its product-stage term, `chain_valid[2]` stuck at 0) is
+  new with this RTL's mutant sample and survives the probe bench too; it
+  needs a better test. The full run with the probe bench catches 28 of
+  30 (survivors 3 and 6; mutant 6 has the proof of doc/design_review.rst,
+  section 5.3).
 - Not done: a second clean `make signoff` of the release commit itself, to
   show that it rebuilds and exits with every step passed. It would still
   exit non-zero, since the quarter-load check fails.
@@ -88,8 +102,9 @@ last ran on run R3's layout at commit f95be01 (runs/r3_closure.rst,
 section 6) and did not converge.
 
 **Durations depend on the host.** On this machine (15 cores, 48 GiB, the
-pinned 12 threads): R9 took 90 min to the routed final database; R7
-(release 1.2) took 130 min 15 s for the whole `make signoff`. On another
+pinned 12 threads): R9 took 148 min 44 s for the whole `make signoff`,
+90 min of it to the routed final database, with other runs beside it; R7
+(release 1.2) took 130 min 15 s alone. On another
 machine of the same kind, release 1.1's `make signoff` took 5 h 10 min
 (figures from that machine; its logs are not in this repository), so a
 release run is started early in a working session.
@@ -127,6 +142,9 @@ Open, weak or not done:
   had 40% less leakage and equal timing at global route, but its setting
   never reached the synthesis of `make gds` and was taken out (6bb31e2);
   it is the next step, as a new layout.
+- **The release bars fail on mutants** (`signoff run --release`: 25 of
+  30 by the design's own bench, against 85%). Mutant 3 survives every
+  bench and needs a better test (above).
 - Release 1.2's power ratios (39.6% and 5.4%) were taken at TT and do
   not hold at SS.
 - Thin margins after the leakage recovery: hold +1.0 ps at FF (flat chip
@@ -156,7 +174,7 @@ recorded in runs/signoff.csv at commit 35318d8; power figures are at SS
 | Bench runs | all pass | 15 of 15 items | signoff bench, R9 |
 | Quality never falls as the runner-up drops | no fall over d = 0 to 255 | 0 falls | bench run `runner_up`, R9 |
 | Line and branch coverage | at least 90% | 98.9% and 98.3% | signoff coverage, R9 |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 100% | signoff mutants, R9 |
+| Mutants caught (all, control) | 85%, 70% | 93.3% with the probe bench, 83.3% by the design's own bench (fails the release bar), 100% | signoff mutants, R9; `--release` |
 | Reference model tests | all pass | 134 of 134 | pytest, 35318d8 |
 | Crossings, gate-level runs, equivalence | pass | pass | signoff, R9 |
 | Cells after synthesis | at most 100,000 (first estimate 50,000) | 78,208 | signoff size, R9 |
@@ -183,7 +201,7 @@ recorded in runs/signoff.csv at commit 35318d8; power figures are at SS
 | DRC, LVS, routing | clean | pass, pass, 0 violations | signoff drc, lvs, routing, R9 |
 | Power at the workload, SS 0.63 V 100 C | - | 50.4 mW (SRAMs 40.0, clock 2.7, leakage 1.47 with the SRAMs) | signoff power, R9 |
 | Hand-off model check | all items | every item, every output within 320 ps | make handoff, R9 |
-| `make signoff` from a clean checkout | one command, exit status the verdict | R9: flow to the final database in 90 min; sign-off FAIL on `rebuilt` until its views were committed, then SIGNOFF PASS; own check quarter-load power FAIL | R9 (ccd8100, 20b0d6e) |
+| `make signoff` from a clean checkout | one command, exit status the verdict | R9: 148 min 44 s (90 min to the final database), exit 2: sign-off FAIL on `rebuilt` and `record` until its views were committed, then SIGNOFF PASS; own checks FAIL on quarter-load power and on the scan models fixed in 1d76e0f | R9 (ccd8100, 20b0d6e) |
 
 ## Use
 
@@ -202,12 +220,9 @@ lock,design,bench,coverage,mutants` (the main bench and the probe bench of
 tb/jauja_bc_tb_probes.sv) beside the flow through global placement with
 its placement and floorplan checks, and then `signoff run --early` on the
 placed database. `.ci/run` installs what it needs and calls it. CI took
-20.6 minutes on commit 9414aba. In a fresh clone of commit e194322 with
+20.6 minutes on commit 9414aba. In a fresh clone of commit 35318d8 with
 an empty HOME on this machine, `make test` ended `test_all: 4 passed, 0
-failed` in 18 min 1 s, beside a 12-thread routing run and a 3-thread
-sign-off run. A first try in a fresh clone of a21ae0d failed its
-model step with `No module named pytest`, since this machine had not
-installed pytest yet; `.ci/run` installs it before calling `make test`.
+failed` in 16 min 40 s, beside a sign-off run and R9's own checks.
 
 Other targets: `make cases` regenerates tests/cases/ from the model,
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route` and
