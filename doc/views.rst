@@ -169,11 +169,13 @@ without models it failed on the missing file.
 
 The views committed in views/ (the abstract LEF and the four models,
 which sign-off's ``rebuilt`` check holds equal to a fresh ``make
-handoff``) are those of run R7, release 1.2. On R7's final database
-(eco 6_final.odb) the model check passed 136 of 136 items, and every
-output's transition at 10 fF was at most 269.2 ps at SS
-(``call_data[18]``) and 127.7 ps at FF, the ``scan_out`` pins at most
-68.9 ps and 33.4 ps; R7's LEF equals release 1.1's byte for byte.
+handoff``) are those of run R9, release 1.3. On R9's final database
+(eco 6_final.odb) every item of the model check passed in all four
+models, and every output's transition at 10 fF was at most 317.1 ps at
+SS (``call_data[22]``) and 139.6 ps at FF, the ``scan_out`` pins at most
+68.7 ps and 33.4 ps. R9's LEF equals release 1.2's byte for byte. The
+models include the RVT cells that the repair round's leakage recovery
+placed, so ``make handoff`` loads the RVT libraries too.
 
 The check was seen to fail on three damaged copies of the ``func`` SS
 model of run R3's tree stage (4_cts.odb). With the setup of

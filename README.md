@@ -26,8 +26,10 @@ standard cells spread over the rest of the core.
 
 **Release 1.3 is commit 35318d8 (local tag release-1.3). Sign-off passes
 on its layout (SIGNOFF PASS jauja_bc: 29 passed), but the quarter-load
-power target is missed at SS: 41.4% against 40%**, listed in
-signoff/pending. Release 1.3 changes two things against release 1.2:
+power target is missed at SS (41.4% against 40%, listed in
+signoff/pending), and the release bars (`signoff run --release`) fail on
+mutants caught by the design's own bench (83.3% against 85%).** Release
+1.3 changes two things against release 1.2:
 
 - The softmax exponential table (doc/plan.rst, section 2.3). The old
   table let a call's quality fall as its runner-up moved further below
