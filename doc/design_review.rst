@@ -174,13 +174,17 @@ it, which the crossing scheme does not cover. That case was not simulated.
 The sign-off's mutant check on commit 645d8bc caught 26 of 30 mutants over
 all modules and 20 of 20 in control logic, with one set aside by its rule.
 The four survivors are given in the following table. None changed a call or
-a register read in any run of the bench.
+a register read in any run of the bench. The check on commit 35318d8
+(release 1.3) drew a new sample for the changed RTL, and mutant 3 of that
+sample survived every bench. It is added to the table.
 
-.. table:: Surviving mutants on commit 645d8bc
+.. table:: Surviving mutants on commits 645d8bc and 35318d8
 
    ======  ====================================  ==========================================  ===============================
    Mutant  Change                                Effect                                      Answer
    ======  ====================================  ==========================================  ===============================
+   3       row 1 MAC enable, ``chain_valid[2]``  none, the term is implied by the other two  proof, section 5.4
+           held at 0 in its product-stage term   in every reachable state
    6       jbc_softmax, bit 3 of first & second  error probability one count higher for      proof, section 5.3
            inverted in a 3:2 compressor of the   225 of the 3,836 loser sums, quality
            error product                         unchanged
@@ -275,3 +279,67 @@ Mutant 6 changes no output of the engine. The argument follows.
    stage register on its own clock, and the call FIFO stores the call word
    only with its valid bit, so values loaded in reset or between calls
    reach no port.
+
+5.4 Mutant 3
+------------
+
+Mutant 3 changes no flop of the engine. The term that it removes is
+implied by the other two in every state that the engine reaches with
+``scan_en`` low, so the MAC enables of row 1 are unchanged on every clock.
+The argument follows.
+
+1. Row r of the array decodes the MAC enable of each lane one clock ahead
+   as the OR of ``chain_valid[k] & chain_clock_mask[k][lane]`` for k equal
+   to r, r + 1 and r + 2. Position 0 of the chain is the read data stage,
+   1 the capture stage and 2 + r the operand stage of row r. In row 1 the
+   middle term opens the product edge of a step whose operand row 0 holds.
+2. The window sequencer sets ``step_valid`` while a phase runs, and a
+   phase runs on consecutive clocks from its start to its end. A phase
+   holds whole tiles of 9 (spatial), 80 (temporal) or 8 (output) steps,
+   and ``step_clock_mask`` is constant for the phase. Every tile therefore
+   has at least 8 steps, issued on consecutive clocks.
+3. The stage registers run on the array clock, and the operand stage of
+   row r runs on its row clock, which is enabled while ``chain_valid[r+1]``
+   or ``chain_valid[r+2]`` is set. After a reset, ``chain_valid[k+1]`` is
+   therefore ``chain_valid[k]`` of the clock before, and the steps of a
+   tile sit at consecutive positions.
+4. ``chain_clock_mask[k]`` loads with the first step of a tile only. From
+   the clock at which that step reaches position k until the first step of
+   the next tile does, it holds the tile's clock mask, and every step at
+   position k in that time belongs to the tile.
+5. When the middle term of row 1 is set for a lane, position 2 holds step
+   i of a tile of n steps, and the lane is in the tile's clock mask. If i
+   is below n - 1, step i + 1 is at position 1 on the same clock and the
+   first term is set. Otherwise i is n - 1, which is at least 1, step i - 1
+   is at position 3 and the third term is set. Only a step with no step of
+   its tile on either side could need the middle term, and the sequencer
+   never issues one.
+6. A core reset clears ``mac_enable`` whatever its next value, and it
+   clears the chain on the same edge, so no part of a tile remains after
+   it.
+7. With ``scan_en`` high the shift can load any state, in which the term is
+   not implied. The bench holds ``scan_en`` low, as functional operation
+   does.
+
+tests/mac_chain.py builds the bench with tb/jauja_bc_tb_chain.sv, which
+binds a check into the RTL array. The check misses whenever, in any row
+and lane, the middle term is set and neither outer term is, and it fails
+the run when it is not bound. It reads names that the flattened netlist of
+the mutant check does not keep, so it is not part of the probe bench. The
+results of the script are given in the following table.
+
+.. table:: MAC enable overlap check, python3 tests/mac_chain.py
+
+   ====================================  ==========  ========================  ==========
+   RTL                                   Runs        Middle term, lane clocks  Result
+   ====================================  ==========  ========================  ==========
+   as committed                          all 11      5,764,384, all covered    pass
+   mutant 3 made by hand                 all 11      5,764,384, all covered    pass
+   steps 3 and 5 of each phase left out  2           12 misses in each run     fail
+   ====================================  ==========  ========================  ==========
+
+The counts are summed over the four rows. The mutant's eleven runs printed
+the same lines as those of the RTL as committed, apart from the run times.
+In the last copy step 4 of every phase stands alone, so the middle term is
+needed, and both runs (``quarter`` and ``workload``) stopped at their miss
+limit.
