@@ -74,10 +74,16 @@ Runs (runs/r9_release_1_3.rst):
   only the design's own bench counts, and it catches 25 of 30 mutants
   (83.3% against 85%; release 1.2: 26 of 30). Mutant 3 (row 1's MAC
   enable loses its product-stage term, `chain_valid[2]` stuck at 0) is
-  new with this RTL's mutant sample and survives the probe bench too; it
-  needs a better test. The full run with the probe bench catches 28 of
-  30 (survivors 3 and 6; mutant 6 has the proof of doc/design_review.rst,
-  section 5.3).
+  new with this RTL's mutant sample and survives the probe bench too. It
+  changes no clock edge of any cell in a reachable state with `scan_en`
+  low, because the sequencer issues every tile as a run of at least 8
+  steps: the proof is doc/design_review.rst, section 5.4, and
+  `python3 tests/mac_chain.py` binds a check into the array that counts
+  every middle term and fails when neither outer term covers it (all 11
+  bench runs pass; a sequencer that leaves out single steps fails it).
+  Sign-off still counts mutant 3 as a survivor. The full run with the
+  probe bench catches 28 of 30 (survivors 3 and 6; mutant 6 has the proof
+  of section 5.3).
 - Not done: a second clean `make signoff` of the release commit itself, to
   show that it rebuilds and exits with every step passed. It would still
   exit non-zero, since the quarter-load check fails.
@@ -145,8 +151,10 @@ Open, weak or not done:
   never reached the synthesis of `make gds` and was taken out (6bb31e2);
   it is the next step, as a new layout.
 - **The release bars fail on mutants** (`signoff run --release`: 25 of
-  30 by the design's own bench, against 85%). Mutant 3 survives every
-  bench and needs a better test (above).
+  30 by the design's own bench, against 85%). Mutant 3 is answered by a
+  proof and an own check outside `make test` (above), which sign-off does
+  not count; mutants 15, 21 and 26 are caught only by the probe bench,
+  which does not count at a release.
 - Release 1.2's power ratios (39.6% and 5.4%) were taken at TT and do
   not hold at SS.
 - Thin margins after the leakage recovery: hold +1.0 ps at FF (flat chip
