@@ -248,7 +248,10 @@ everything from a clean checkout to GDS at 12 threads, runs the repair
 round, and then the full sign-off with the views and the project's own
 checks on the released layout. The flow's own layout is judged with
 `signoff run signoff/jauja_bc.toml -D variant=base --out
-build/signoff/jauja_bc_base`.
+build/signoff/jauja_bc_base`. `python3 tests/mac_chain.py` runs every
+bench run with a check bound into the MAC array (doc/design_review.rst,
+section 5.4), and `python3 tests/softmax_carry.py` checks the argument of
+section 5.3; neither is part of `make test`.
 
 ## Layout of the repository
 
