@@ -44,8 +44,10 @@ mutants caught by the design's own bench (83.3% against 85%).** Release
   the standard cells leak about seven times more than at TT, and the
   leakage does not follow the load. The repair round now moves every cell
   with setup slack to spare one threshold step higher (SLVT to LVT, LVT to
-  RVT, doc/plan.rst, section 6.4), which took the leakage at SS from 1.65
-  to 0.61 mW. The quarter-load ratio still comes out at 41.4%.
+  RVT, doc/plan.rst, section 6.4), which took the standard cells'
+  leakage at SS from 1.65 to 0.61 mW by the round's own estimate
+  (sign-off's power check at the workload: 0.62 mW). The quarter-load
+  ratio still comes out at 41.4%.
 
 Runs (runs/r9_release_1_3.rst):
 
