@@ -307,10 +307,11 @@ registers and the counters, but keeps the SRAM contents, so the weights
 and parameters need no reload. Calls queued before the reset are lost.
 A register-port reset alone clears the handshake, ``cfg_ack`` and
 ``cfg_rdata``, whatever the width of its pulse. The host holds ``cfg_req``
-low during the reset and may raise it for a new request once ``cfg_rst_n``
-has risen. The minimum width of
-``core_rst_n`` and the outcome of a request in flight during a reset are
-given in the jauja_bc interface definition (section 6).
+low from the third ``cfg_clk`` edge after ``cfg_rst_n`` falls and may raise
+it for a new request on the fifth edge after ``cfg_rst_n`` rises or later.
+A request in flight may still be acknowledged before the third edge. The
+minimum width of ``core_rst_n`` and the outcome of a request in flight
+during a reset are given in the jauja_bc interface definition (section 6).
 
 7. Register port
 ================

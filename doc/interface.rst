@@ -330,9 +330,10 @@ The reset clears the register port's handshake, ``cfg_ack`` and
 ``cfg_rdata``, and the core sees the request fall. The command registers
 have no reset, so a request in flight carries the host's own command. A
 write that the core had already performed stands. The host holds
-``cfg_req`` low during the reset and may raise it for a new request once
-``cfg_rst_n`` has risen. The request is taken on the fifth edge at the
-earliest.
+``cfg_req`` low from the third ``cfg_clk`` edge after ``cfg_rst_n`` falls
+and may raise it for a new request on the fifth edge after ``cfg_rst_n``
+rises or later. A request in flight may still be acknowledged before the
+third edge.
 
 7. Requests that meet
 =====================
