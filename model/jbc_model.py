@@ -62,8 +62,9 @@ def segment_table():
     e^-(k+1), each rounded to Q1.7; the intercept follows from the two.
 
     Rounding the value at the segment's start, rather than the intercept,
-    keeps every segment within 1/256 of e^-k at its start, so that the term
-    never rises as d grows (checked below).
+    keeps every segment after the first within 1/256 of e^-k at its start
+    (the first starts at 127/128, saturated), so that the term never rises
+    as d grows (checked below).
     """
     slopes = []
     intercepts = []
