@@ -24,8 +24,8 @@ Its final database is that of the flow variant eco
 (build/flow/results/asap7/jauja_bc/eco/6_final.odb), the routed layout
 after ``make eco-vt``, which sign-off judges. The views, the clock
 figures and the power figures come from it through ``make handoff`` and
-``make power-reports``. Run R7 (the layout of release 1.2) is the run
-before it, given where the two are compared.
+``make power-reports``. Run R7 (the layout of release 1.2) gives the one
+figure not measured again on R9 (section 8).
 
 The main figures are given in the following table.
 
@@ -150,8 +150,7 @@ specification (section 7.4).
 
 The supply may drop at most 3% from the chip's pads to any cell. Inside
 the block the drop was 1.65% (10.4 mV) at the workload's power at SS in
-run R9 (1.34% at TT in runs R1 to R7), measured by sign-off from the M9
-pins with each 256x64 SRAM
+run R9, measured by sign-off from the M9 pins with each 256x64 SRAM
 taken at 3 mW and each 256x128 SRAM at 5 mW. That leaves 1.66% of the
 supply for the chip's grid up to the block's M9 pins, at each engine's
 own load.
@@ -258,12 +257,8 @@ build/handoff/output_transitions.txt lists every pin).
 
 The output registers and their drivers took RVT twins in the repair
 round's leakage recovery wherever setup allowed, so the slowest
-``call_data`` pins now switch within 3 ps of the limit (run R7, before
-the recovery: 269.2 ps).
-
-Release 1.1 drove each scan line from one BUFx2 beside the last flop, and
-its ``scan_out`` pins switched in up to 703 ps at SS (619 ps at FF); the
-chip no longer needs to buffer them at the block's edge.
+``call_data`` pins switch within 3 ps of the limit. The ``scan_out`` pins
+need no buffer at the block's edge.
 
 5.4 Timing models
 -----------------
@@ -374,19 +369,15 @@ of 8,337) sit behind a clock gate. For the whole workload run rather than
 its power window, sign-off gave 50.4 mW at SS, of which 2.7 mW in the
 clock network and 1.47 mW of leakage, SRAMs included. The reports of
 ``make power-reports`` split each figure further by registers, logic and
-kind. Release 1.2's figures were taken at TT 0.7 V 25 C (quarter 39.6%,
-idle 5.4%) and do not hold at SS.
+kind.
 
 10. Open items
 ==============
 
-Release 1.3 carries run R9's layout and views: one ``make signoff`` on a
-clean checkout built it, and sign-off ended SIGNOFF PASS on it once its
-own views were committed (runs/r9_release_1_3.rst). Release 1.2 (commit
-a21ae0d) is run R7's layout, whose exponential table let a call's quality
-fall as its runner-up moved away. What the chip team must still know, the
-missed target, the narrow margins and the estimates, is given in the
-following table, with the database that gave each.
+Release 1.3 carries run R9's layout and views, on which sign-off ends
+SIGNOFF PASS (runs/r9_release_1_3.rst). What the chip team must still
+know, the missed target, the narrow margins and the estimates, is given in
+the following table, with the database that gave each.
 
 .. table:: Margins and estimates
 

@@ -28,67 +28,36 @@ standard cells spread over the rest of the core.
 on its layout (SIGNOFF PASS jauja_bc: 29 passed), but the quarter-load
 power target is missed at SS (41.4% against 40%, listed in
 signoff/pending), and the release bars (`signoff run --release`) fail on
-mutants caught by the design's own bench (83.3% against 85%).** Release
-1.3 changes two things against release 1.2:
+mutants caught by the design's own bench (83.3% against 85%).**
 
-- The softmax exponential table (doc/plan.rst, section 2.3). The old
-  table let a call's quality fall as its runner-up moved further below
-  the winner (17 at d = 63, 15 at d = 64, 63 at d = 80 to 95, then 18 and
-  21). Each segment now takes its start value and chord slope rounded to
-  Q1.7, so no term rises with d. The RTL, the model, the generated cases
-  and the specification changed together (commit 8a30be2), and the bench
-  run `runner_up` sweeps d from 0 to 255 and fails on any fall; it failed
-  on the old RTL.
-- The power ratios are judged at SS 0.63 V 100 C, as the requirements
-  place them (the locked limits set sign-off's power corner to SS). At SS
-  the standard cells leak about seven times more than at TT, and the
-  leakage does not follow the load. The repair round now moves every cell
-  with setup slack to spare one threshold step higher (SLVT to LVT, LVT to
-  RVT, doc/plan.rst, section 6.4), which took the standard cells'
-  leakage at SS from 1.65 to 0.61 mW by the round's own estimate
-  (sign-off's power check at the workload: 0.62 mW). The quarter-load
-  ratio still comes out at 41.4%.
-
-Runs (runs/r9_release_1_3.rst):
-
-- Run R9: one `make signoff` on a fresh clone of commit ccd8100 with no
-  build folder, at the pinned 12 threads. The clone was fast-forwarded to
-  20b0d6e before its repair round started; that commit changed only
-  scripts/eco_vt.tcl (XOR and XNOR cells join the leakage recovery) and a
-  view document, no input of the flow stages. Its databases equal those of
-  run R9a (the first layout of the new RTL in the working folder) byte for
-  byte from synthesis to the final eco database. It took 90 min from an
-  empty folder to the routed final database and **148 min 44 s** in all,
-  beside other runs, and ended `make signoff: FAILED steps:
-  signoff-run(1:SIGNOFF FAIL jauja_bc (not signed off): 28 passed; failed:
-  rebuilt, record; ...) own-checks` with exit status 2: its views were
-  release 1.2's, its clone did not yet hold the RVT flop models of the
-  scan shift simulation, and the quarter-load power is missed.
-- Its sign-off and own checks were first run on the equal build in the
-  working folder (R9s): SIGNOFF FAIL only on `rebuilt` (release 1.2's
-  views) and `record`; the own checks failed on the quarter-load power and
-  on the scan shift simulation, whose flop models lacked the RVT flavour
-  (fixed in 1d76e0f; all 20 chains then shift every pattern). With R9's
-  views committed, `signoff run --record` ended **SIGNOFF PASS jauja_bc: 29
-  passed** (rebuilt 5 of 5).
-- `signoff run --release -j 6` on the same build at 35318d8: **SIGNOFF
-  FAIL jauja_bc: 29 passed; failed: mutants** (19 min 44 s). At a release
-  only the design's own bench counts, and it catches 25 of 30 mutants
-  (83.3% against 85%; release 1.2: 26 of 30). Mutant 3 (row 1's MAC
-  enable loses its product-stage term, `chain_valid[2]` stuck at 0) is
-  new with this RTL's mutant sample and survives the probe bench too. It
-  changes no clock edge of any cell in a reachable state with `scan_en`
-  low, because the sequencer issues every tile as a run of at least 8
-  steps: the proof is doc/design_review.rst, section 5.4, and
-  `python3 tests/mac_chain.py` binds a check into the array that counts
-  every middle term and fails when neither outer term covers it (all 11
-  bench runs pass; a sequencer that leaves out single steps fails it).
-  Sign-off still counts mutant 3 as a survivor. The full run with the
-  probe bench catches 28 of 30 (survivors 3 and 6; mutant 6 has the proof
-  of section 5.3).
-- Not done: a second clean `make signoff` of the release commit itself, to
-  show that it rebuilds and exits with every step passed. It would still
-  exit non-zero, since the quarter-load check fails.
+- Layout: run R9, one `make signoff` on a clean checkout with no build
+  folder at the pinned 12 threads (RTL of 8a30be2, flow of 20b0d6e), 90
+  min to the routed final database and 148 min 44 s in all. Sign-off
+  judges the flow variant eco, after the metal-free repair round with its
+  leakage recovery (doc/plan.rst, section 6.4). With R9's views
+  committed, `signoff run --record` on that layout ends **SIGNOFF PASS
+  jauja_bc: 29 passed** (rebuilt 5 of 5). The run, its exit status and
+  the runs before it are recorded in runs/r9_release_1_3.rst.
+- Power is judged at SS 0.63 V 100 C, where the locked limits place it.
+  The standard cells leak 0.62 mW at full load, 0.75 mW at quarter load
+  and 0.86 mW idle (sign-off's power check through
+  scripts/power_ratio.py, R9).
+- `signoff run --release -j 6` on R9's build at 35318d8: **SIGNOFF FAIL
+  jauja_bc: 29 passed; failed: mutants** (19 min 44 s). At a release only
+  the design's own bench counts, and it catches 25 of 30 mutants (83.3%
+  against 85%; survivors 3, 6, 15, 21, 26). Mutant 3 (row 1's MAC enable
+  loses its product-stage term, `chain_valid[2]` stuck at 0) changes no
+  clock edge of any cell in a reachable state with `scan_en` low, because
+  the sequencer issues every tile as a run of at least 8 steps: the proof
+  is doc/design_review.rst, section 5.4, and `python3 tests/mac_chain.py`
+  binds a check into the array that counts every middle term and fails
+  when neither outer term covers it (all 11 bench runs pass; a sequencer
+  that leaves out single steps fails it). Sign-off still counts mutant 3
+  as a survivor. The full run with the probe bench catches 28 of 30
+  (survivors 3 and 6; mutant 6 has the proof of section 5.3).
+- Not done: a second clean `make signoff` of the release commit itself,
+  to show that it rebuilds and exits with every step passed. It would
+  still exit non-zero, since the quarter-load check fails.
 
 **RTL**: frozen at commit 16f8a68 and changed once since, at 8a30be2, for
 the exponential table. The die is 205.632 x 146.880 um (30,203 um2,
@@ -157,8 +126,6 @@ Open, weak or not done:
   proof and an own check outside `make test` (above), which sign-off does
   not count; mutants 15, 21 and 26 are caught only by the probe bench,
   which does not count at a release.
-- Release 1.2's power ratios (39.6% and 5.4%) were taken at TT and do
-  not hold at SS.
 - Thin margins after the leakage recovery: hold +1.0 ps at FF (flat chip
   timing, where hold inside a block can read several ps worse, was not
   run), data slew 316.9 ps and the slowest output 317.1 ps against 320 ps,
