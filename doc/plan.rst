@@ -291,12 +291,36 @@ the stream run two cycles ahead.
 
 A cycle t is computed once cycle t+2 has arrived, or once the run is
 closed. With ENABLE set and ``call_ready`` high, its first call is
-transferred at most 587 core clocks after the beat that makes it due, or
-1,480 clocks after the first call of the cycle computed before it,
-whichever is later. Of the 587 clocks, S0, S1 and T0 with the drain before
-O0 take 542 (section 3.3), the commit of the frame and the start of S0 up
-to 8, and O0 with the pipeline from the array to the call port 37. A
-missing cycle (skipped by the cycle index or dropped for its framing)
+transferred at most 601 core clocks after the beat that makes it due, or
+1,491 clocks after the first call of the cycle computed before it,
+whichever is later, for every valid mask. With full masks the figures are
+587 (590 when the beat is the header of a START frame that closes the
+run) and 1,480. Of the 587 clocks, S0, S1 and T0 with the drain before O0
+take 542 (section 3.3), the commit of the frame and the start of S0 up to
+8, and O0 with the pipeline from the array to the call port 37. The
+worst masks add the following.
+
+* Calls leave in cluster order, and the requantizer gives every lane slot
+  a clock, valid or not. Each place of the cycle's first valid cluster
+  within its lane group therefore adds a clock to both figures, 7 at most.
+* A cycle with one valid lane group has one spatial phase. If the next
+  cycle is ready when that phase ends, the next cycle's first spatial
+  phase runs before this cycle's temporal phase, in place of S1, and
+  starts up to 4 clocks late, while the slot ring's registered view
+  follows the release of the oldest slot. That adds 4 clocks to both
+  figures. If the next cycle is not ready, the temporal phase follows the
+  spatial phase and its drain, and the first call comes about 160 clocks
+  sooner.
+* A START header that closes the run is taken only once the run's last
+  frame is in the slot ring, which adds up to 3 clocks to the first
+  figure.
+
+So the first figure is 587 + 7 + 4 + 3 = 601 (a single valid cluster at
+place 7 of its lane group, in a run closed by START) and the second
+1,480 + 7 + 4 = 1,491 (for example, a cycle with cluster 23 alone after a
+cycle with a full mask).
+
+A missing cycle (skipped by the cycle index or dropped for its framing)
 produces no calls. Every accepted frame is stored whole, whatever its own
 valid mask, because only the called cycle's mask selects lanes.
 
